@@ -1,0 +1,411 @@
+Adelboden-CAC interface
+=======================
+
+This page gives what the block shows at its ports and registers. The arithmetic and the
+frame timing behind it are in the specification (the plan, sections Function and Frame
+timing). Everything here holds for both revisions unless a row says otherwise.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Meaning
+   * - ``pix_in_valid``
+     - in
+     - 1
+     - west
+     - clk_pix
+     - qualifies the other ``pix_in_*`` inputs in this cycle
+   * - ``pix_in_sof``
+     - in
+     - 1
+     - west
+     - clk_pix
+     - first pixel of a frame (row 0, column 0)
+   * - ``pix_in_eol``
+     - in
+     - 1
+     - west
+     - clk_pix
+     - last pixel of a line
+   * - ``pix_in_data``
+     - in
+     - 30
+     - west
+     - clk_pix
+     - R in [29:20], G in [19:10], B in [9:0], unsigned
+   * - ``pix_out_valid``
+     - out
+     - 1
+     - east
+     - clk_pix
+     - qualifies ``pix_out_sof``, ``pix_out_eol`` and ``pix_out_data``
+   * - ``pix_out_sof``, ``pix_out_eol``
+     - out
+     - 1 each
+     - east
+     - clk_pix
+     - as the inputs, for the corrected frame; low whenever ``pix_out_valid`` is low
+   * - ``pix_out_data``
+     - out
+     - 30
+     - east
+     - clk_pix
+     - corrected pixel, same packing as the input; holds its last value while not valid
+   * - ``reg_req``
+     - in
+     - 1
+     - north
+     - clk_reg
+     - request, four-phase
+   * - ``reg_write``
+     - in
+     - 1
+     - north
+     - clk_reg
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 8
+     - north
+     - clk_reg
+     - byte address of a 32-bit register
+   * - ``reg_wdata``
+     - in
+     - 32
+     - north
+     - clk_reg
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - north
+     - clk_reg
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - north
+     - clk_reg
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``clk_pix``, ``clk_reg``
+     - in
+     - 1 each
+     - south
+     -
+     - pixel clock (117.5 MHz) and register clock (50 MHz), asynchronous
+   * - ``rst_pix_n``, ``rst_reg_n``
+     - in
+     - 1 each
+     - south
+     -
+     - asynchronous resets, active low, one per clock domain
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     -
+     - 1 in scan test: bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+     - 1 while scan chains shift: opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - south
+     -
+     - scan chains 0 to 6 on clk_pix, chain 7 on clk_reg
+
+Every input is sampled by a register at the port and every output comes from a
+register, so no path runs from an input to an output. ``test_mode`` and ``scan_en`` are
+0 in functional operation.
+
+Pixel stream
+------------
+
+A pixel is transferred in every ``clk_pix`` cycle in which ``pix_in_valid`` is high.
+There is no backpressure. ``pix_in_sof`` and ``pix_in_eol`` are read only with
+``pix_in_valid``. ``pix_in_valid`` may drop anywhere inside a line, for any number of
+cycles. A frame is accepted when it has the width and height of the active setting set
+(``LINE_WIDTH`` pixels a line, ``FRAME_HEIGHT`` lines), at least 8 idle cycles between a
+line's last pixel and the next line's first pixel, and the vertical blanking given in
+the specification (section Frame timing). What the block does with a stream that breaks
+these rules is given under Errors below.
+
+The corrected frame has the same size. Its pixel at row y, column x leaves ``LATENCY``
+= 19 cycles after the input pixel at row y + 2, column x + 2 (for ``WINDOW_WIDTH`` = 5),
+which is the last pixel of its window. Precisely, if that input pixel is sampled at
+clock edge n, the output register loads the result at edge n + 18 and the next stage
+samples it at edge n + 19. Where the window's last pixel lies beyond the right or the
+bottom edge, the block generates it itself, and the count starts from that generated
+pixel. The specification (section Frame timing) gives the cycle of every generated
+pixel. ``pix_out_sof`` marks output row 0, column 0, and ``pix_out_eol`` marks the last
+column of every output row.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. Fields not listed
+read 0 and ignore writes. Addresses not listed are reserved: a read returns 0, a write
+is ignored, and both are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 8 10 44
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - [31:0]
+     - RO
+     - 0x43414315
+     - 0x434143 in [31:8], revision in [7:4] (1 base, 2 final), ``WINDOW_WIDTH`` in [3:0]
+   * - 0x04
+     - ``CONTROL``
+     - [0] ``ENABLE``
+     - RW
+     - 0
+     - process frames
+   * -
+     -
+     - [1] ``BYPASS``
+     - RW
+     - 0
+     - pass every pixel unchanged, with the same latency
+   * -
+     -
+     - [8] ``COMMIT``
+     - W
+     - 0
+     - writing 1 commits the whole set, after this write's own fields; reads 0
+   * - 0x08
+     - ``STATUS``
+     - [7:0] ``FRAME_COUNT``
+     - RO
+     - 0
+     - frames started by the pixel domain, modulo 256
+   * -
+     -
+     - [8] ``COMMIT_PENDING``
+     - RO
+     - 0
+     - a committed set has not yet been adopted
+   * -
+     -
+     - [16] ``SOF_EARLY``
+     - W1C
+     - 0
+     - a start of frame came while a frame was in progress
+   * -
+     -
+     - [17] ``LINE_SHORT``
+     - W1C
+     - 0
+     - a line ended before ``LINE_WIDTH`` pixels
+   * -
+     -
+     - [18] ``LINE_LONG``
+     - W1C
+     - 0
+     - pixel ``LINE_WIDTH`` - 1 of a line came without ``pix_in_eol``
+   * -
+     -
+     - [19] ``HBLANK_SHORT``
+     - W1C
+     - 0
+     - a line started fewer than 8 idle cycles after the previous line's last pixel
+   * -
+     -
+     - [20] ``FRAME_LONG``
+     - W1C
+     - 0
+     - a pixel without ``pix_in_sof`` came after the frame's last line
+   * -
+     -
+     - [24] ``COMMIT_REFUSED``
+     - W1C
+     - 0
+     - a commit was refused (pending commit, or a size out of range)
+   * - 0x0C
+     - ``LINE_WIDTH``
+     - [10:0]
+     - RW
+     - 1920
+     - pixels a line, 16 to 1920
+   * - 0x10
+     - ``FRAME_HEIGHT``
+     - [10:0]
+     - RW
+     - 1080
+     - lines a frame, 8 to 1080
+   * - 0x14
+     - ``GAIN_R``
+     - [7:0]
+     - RW
+     - 64
+     - gain for red, unsigned, 6 fraction bits (64 is 1.0)
+   * - 0x18
+     - ``GAIN_G``
+     - [7:0]
+     - RW
+     - 64
+     - gain for green
+   * - 0x1C
+     - ``GAIN_B``
+     - [7:0]
+     - RW
+     - 64
+     - gain for blue
+   * - 0x20
+     - ``VOTE_MARGIN``
+     - [11:0]
+     - RW
+     - 32
+     - lead that a new winner needs over the second score
+   * - 0x24
+     - ``VOTE_HYSTERESIS``
+     - [11:0]
+     - RW
+     - 16
+     - bias added to the previous choice's score
+   * - 0x28
+     - ``BRIGHTNESS_FLOOR``
+     - [15:0]
+     - RW
+     - 64
+     - added to the window sum before the reciprocal
+   * - 0x2C
+     - ``DESAT_THRESHOLD``
+     -
+     -
+     -
+     - final revision only; reserved in the base
+   * - 0x30
+     - ``DESAT_GAIN``
+     -
+     -
+     -
+     - final revision only; reserved in the base
+
+Every register except ``ID`` and ``STATUS`` is one field of the setting set. Writing it
+changes only the register domain's copy. The pixel domain works with an active set,
+which changes only through a commit.
+
+Register handshake
+------------------
+
+The port uses a four-phase handshake on ``clk_reg``. The requester drives ``reg_write``,
+``reg_addr`` and ``reg_wdata`` and raises ``reg_req``, and keeps all four steady until
+``reg_ack`` is high. The block raises ``reg_ack`` once the access is done, with the read
+data on ``reg_rdata``, and keeps both until it has seen ``reg_req`` low. It then drops
+``reg_ack``. The requester may raise ``reg_req`` again once it sees ``reg_ack`` low.
+Each request is carried out exactly once, however late either side sees the other.
+
+Both sides register their port. The block samples ``reg_req`` at a ``clk_reg`` edge and
+raises ``reg_ack`` at the next edge, and drops it at the edge after the one that samples
+``reg_req`` low. Nothing in the port depends on ``clk_pix`` or on the pixel domain's
+reset.
+
+Commit
+------
+
+Software writes any number of setting registers and then writes 1 to ``COMMIT``. The
+commit checks ``LINE_WIDTH`` and ``FRAME_HEIGHT`` against their ranges and copies the
+whole set into a held set, which stays unchanged until the pixel domain has taken it.
+``COMMIT_PENDING`` reads 1 from the cycle after the commit's write until the pixel
+domain has adopted the set and the handshake between the clocks has returned to idle.
+
+The pixel domain adopts the held set at its next start of frame that it honours, and the
+new set applies to that whole frame. A pixel domain that holds no set (after power-up,
+or after ``rst_pix_n``) adopts it as soon as it arrives, without waiting for a start of
+frame.
+
+A commit is refused, and ``COMMIT_REFUSED`` is set, when ``COMMIT_PENDING`` reads 1 at
+the commit's write, or when ``LINE_WIDTH`` or ``FRAME_HEIGHT`` is out of range. A
+refused commit changes nothing else. Software repeats it once ``COMMIT_PENDING`` reads 0.
+The other fields of that write (``ENABLE``, ``BYPASS``) are still written.
+
+Status and sticky flags
+-----------------------
+
+The error flags are raised in the pixel domain (section Errors) and sent to the register
+domain by a handshake, together with ``FRAME_COUNT``. A flag appears in ``STATUS`` within
+40 ``clk_reg`` cycles of its event, and stays until software writes 1 to it. An event in
+the same cycle as the clearing write, or any later one, leaves the flag set. A flag is
+never lost and never shows an event twice, however the events and clears fall.
+``COMMIT_REFUSED`` belongs to the register domain and behaves the same way.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A clear of a flag meets a new event of that flag
+     - The flag reads 1 afterwards. A clear erases only events that reached the register
+       domain before the clearing write.
+   * - A commit meets a start of frame
+     - The order is free within the crossing's 2 to 4 ``clk_pix`` cycles. The frame then
+       runs entirely on the old set or entirely on the new one, and the new set applies
+       from the next frame at the latest.
+   * - A commit while ``COMMIT_PENDING`` is 1
+     - Refused as above. The pending set is adopted unchanged.
+   * - A register write during ``rst_pix_n``
+     - Completes normally. A commit during ``rst_pix_n`` stays pending and is adopted
+       when the pixel domain leaves reset.
+   * - A start of frame while the pixel domain fetches its set after ``rst_pix_n``
+     - Ignored, with the rest of that frame and no flag. A start of frame sampled 24 or
+       more ``clk_pix`` cycles after ``rst_pix_n`` rises is honoured when a committed set
+       is held and ``clk_reg`` runs at 50 MHz.
+   * - Two error events of one flag in one frame
+     - The flag is set once; nothing counts them.
+
+Resets
+------
+
+Each reset clears its own domain only and is asserted asynchronously. Its release is
+synchronized to its own clock inside the block, and ``test_mode`` bypasses that
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_reg_n``
+     - Every register reads its reset value afterwards. A commit in flight is lost, and
+       the pixel domain keeps the set it adopted last. ``reg_ack`` stays low during the
+       reset. The held set is emptied, so a later ``rst_pix_n`` waits for a new commit.
+       Flags in transfer from the pixel domain at the reset arrive after it.
+   * - ``rst_pix_n``
+     - The pixel domain holds no set, stops processing and ignores the stream.
+       ``pix_out_valid`` is low during the reset and until the first honoured start of
+       frame has produced output. After release the pixel domain fetches the held set
+       (last committed) by itself. ``FRAME_COUNT`` restarts at 0.
+   * - both
+     - As power-up: nothing is processed until the first commit.
+
+Each reset must stay asserted for at least 24 ``clk_pix`` cycles and 10 ``clk_reg``
+cycles (200 ns at the nominal clocks), with both clocks running. That covers the other
+domain's synchronizers and the return of both handshakes to idle. A register access may
+start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises and completes normally.

@@ -1,0 +1,381 @@
+Adelboden-CAC specification
+===========================
+
+Adelboden-CAC corrects axial chromatic aberration in the demosaiced RGB stream of an
+endoscope camera. A lens that focuses the three colours at slightly different depths
+leaves one channel sharp and blurs the other two, which shows as coloured fringes at
+edges. For every pixel we look at a window of 5 rows by ``WINDOW_WIDTH`` columns around
+it, find the sharpest channel, and add that channel's high-pass detail to the low-passed
+other two. The block takes and gives one pixel per clock at 117.5 MHz, enough for
+1920 x 1080 at 50 frames per second, on IHP SG13G2.
+
+The block is one flat level, ``cac``, built in two revisions from this repository:
+``base``, and ``final``, which adds fringe desaturation. Ports and registers are in the
+interface document (Adelboden-CAC interface).
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Work
+   * - Registers
+     - ``cac_regs``
+     - register port, setting registers, commit, status (``clk_reg``)
+   * - Configuration crossing
+     - ``cac_cfg_sync``
+     - held set to the pixel domain, events and frame count back
+   * - Frame control
+     - ``cac_frame_ctrl``
+     - input register, line and column counters, generated pixels, error events
+   * - Line buffer
+     - ``cac_line_buffer``
+     - four line stores in eight SRAMs, prefetch, capture registers, read buffers
+   * - Window former
+     - ``cac_window``
+     - 5 x ``WINDOW_WIDTH`` window with edge replication
+   * - Sharpness estimator
+     - ``cac_sharpness``
+     - sums of absolute differences, window sums, normalization
+   * - Vote
+     - ``cac_vote``
+     - sharpest channel with margin and hysteresis
+   * - Transfer filter
+     - ``cac_transfer``
+     - low-pass, high-pass, gains, clip, bypass, output register
+   * - Fringe desaturation
+     - ``cac_desat``
+     - final revision only
+
+Library cells are used only inside wrappers: ``cac_sram`` (one
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, BIST inputs tied off, ``A_DLY`` tied to 1, bit
+mask all ones), ``cac_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``),
+``cac_sync`` (two flops) and ``cac_reset_sync`` (asynchronous assertion, synchronous
+release, bypassed by ``test_mode``).
+
+The sizing parameter is ``WINDOW_WIDTH``, odd, from 3 to 7. We write h for
+(``WINDOW_WIDTH`` - 1) / 2. The window always has 5 rows.
+
+Function
+--------
+
+Window
+~~~~~~
+
+Output pixel (y, x) uses input rows y - 2 to y + 2 and columns x - h to x + h. We
+number the window's rows r = 0 (row y - 2) to 4 (row y + 2) and its columns k = 0
+(column x - h) to 2h. A row or column outside the frame is replaced by the nearest one
+inside, so the top rows repeat row 0, the bottom rows repeat the last row, and likewise
+for columns. We write p(r, k) for one channel's 10-bit value, and C = p(2, h) for the
+centre.
+
+Sharpness
+~~~~~~~~~
+
+For each channel c the activity is the sum of absolute differences between horizontal
+and vertical neighbours::
+
+    S = sum over r = 0..4,  k = 0..2h-1  of |p(r,k) - p(r,k+1)|
+      + sum over r = 0..3,  k = 0..2h    of |p(r,k) - p(r+1,k)|
+
+and the window sum is ``SUM`` = the sum of all 5 x ``WINDOW_WIDTH`` values. Both are
+at most 16 bits for every width. The activity is normalized by local brightness without
+a divider. Let D = ``SUM`` + ``BRIGHTNESS_FLOOR`` (17 bits). For D > 0, e is the bit
+position of D's leading one (0 to 16) and m is the 6 bits below it, with zeros where D
+has no bits below position 0::
+
+    m  = ((D << 6) >> e) & 63
+    RT = floor(16384 / (64 + m))          (129 to 256)
+    N  = min(2047, (S * RT) >> e)
+
+so N is close to 256 S / D. For D = 0 the reciprocal saturates (RT = 511, e = 0). D is 0
+only when the window is black and the floor is 0, and S is then 0, so N is 0. Since S is
+at most 4 ``SUM``, N stays below about 1040, and the limit of 2047 is never reached.
+
+Vote
+~~~~
+
+The vote picks the channel with the largest normalized score, R (code 1), G (code 2), B
+(code 3), or none (code 0). The choice for the previous output pixel of the same line,
+``prev``, gets the hysteresis bias::
+
+    T(c)   = N(c) + (c == prev ? VOTE_HYSTERESIS : 0)
+    win    = the channel with the largest T; a tie goes to the lower code
+    second = the largest T of the other two channels
+    lead   = T(win) - T(second)
+    choice = (lead >= VOTE_MARGIN) ? win : prev
+
+The choice is none for the output pixel at column 0 of every line, whatever the scores,
+and that pixel's lead is taken as 0. ``prev`` for column x is the choice of column
+x - 1. The confidence is the lead, limited to 4095; the final revision reads it. With
+R = 100, G = 98, B = 10, a margin of 5 and a bias of 20, column 1 after a none at
+column 0 keeps none, because R leads G by only 2.
+
+Transfer filter
+~~~~~~~~~~~~~~~
+
+The low-pass is a separable binomial over the window. The vertical weights are
+1 4 6 4 1 and the horizontal ones 1 2 1 (width 3), 1 4 6 4 1 (width 5) or
+1 6 15 20 15 6 1 (width 7), with total weight 2^(3 + ``WINDOW_WIDTH``)::
+
+    LP = (sum of wv(r) * wh(k) * p(r,k) + 2^(2 + WINDOW_WIDTH)) >> (3 + WINDOW_WIDTH)
+    HP = C - LP                                        (signed, 11 bits)
+
+For a choice w of R, G or B, each of the two other channels c leaves as::
+
+    Q     = GAIN_c * HP(w)                             (signed)
+    out_c = clip(LP_c + ((Q + 32) >>> 6), 0, 1023)
+
+where ``>>>`` is an arithmetic shift, so the term is Q / 64 rounded half up. The winner
+leaves as its centre value C_w. When the choice is none, or ``BYPASS`` is set in the
+active set, every channel leaves as its centre value. A pass flag (bypass, or a choice
+of none) travels with each pixel to the output.
+
+Bypass keeps the latency, the edge handling and the frame timing of correction, so the
+output frame is the input frame delayed by the same number of cycles.
+
+Fringe desaturation (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Not built in the base. The final revision pulls R - G and B - G toward zero by
+``DESAT_GAIN`` on edges where the confidence is below ``DESAT_THRESHOLD``. Only
+``BYPASS`` exempts a pixel from it. A choice of none does not, because a low-confidence
+edge is exactly where fringes remain. An edge test on the window's activity keeps flat
+coloured areas unchanged. The arithmetic sits in the three carry stages (15 to 17), so
+the latency does not move.
+
+Frame timing
+------------
+
+Latency
+~~~~~~~
+
+``LATENCY`` is 19 cycles and is frozen for both revisions. An output pixel leaves
+``LATENCY`` cycles after the last pixel of its window, input pixel (y + 2, x + h),
+counted from the edge that samples that pixel to the edge at which the next stage
+samples the output. ``LATENCY`` + h is at most 22 for every width (21 at width 5), so
+even the right-edge pixels, counted from the last real pixel they share, leave within
+22 cycles. Output rows 0 to ``FRAME_HEIGHT`` - 3 come from input rows 2 to
+``FRAME_HEIGHT`` - 1, and the last two output rows from the two virtual lines below.
+
+Generated pixels
+~~~~~~~~~~~~~~~~
+
+The block generates the pixels that a window needs beyond the right and bottom edges:
+
+* Virtual columns. After the pixel with ``pix_in_eol`` sampled at edge E, virtual
+  columns 1 to h follow at edges E + 1 to E + h, one a cycle. They repeat the line's
+  last column and give the line's last h output pixels.
+* Virtual lines. Two lines follow the frame's last line. A virtual line runs
+  ``LINE_WIDTH`` columns at one a cycle with no gaps, followed by its own h virtual
+  columns, and repeats the frame's last line. Let S be the edge at which a line's column
+  0 is sampled and E the one of its last column. Virtual line 0 starts at
+  max(S(last) + P, E(last) + 9), and virtual line 1 at max(S(v0) + P, E(v0) + 9), where
+  P is the measured line period S(last) - S(last - 1), limited to 16383.
+
+The left and top edges need no generated pixels. The first h columns and the first two
+lines fill the window and produce no output.
+
+Blanking and frame order
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line's first pixel must come at least 9 cycles after the previous line's last pixel
+(8 idle cycles). That covers h virtual columns, the last line-store write and the
+prefetch of the next line's first two pixel pairs. A frame is honoured when its start of
+frame is sampled at or after edge E(v1) + h + 20, where E(v1) is the last column of
+virtual line 1. The pipeline has then drained, so new settings never meet a pixel of the
+old frame. With lines of period P and B idle cycles, the vertical blanking must be at
+least 2P + B + h + 21 cycles after the last line's last pixel (about two line periods).
+
+A start of frame is honoured when the pixel domain holds a set with ``ENABLE`` set and
+no frame is in progress. A held set that waits is adopted at that start of frame, before
+``ENABLE`` is read. A start of frame that is not honoured, and every pixel until the next
+honoured one, is ignored. ``FRAME_COUNT`` counts honoured starts of frame.
+
+Errors
+~~~~~~
+
+While a frame is in progress, the block raises an event and abandons the frame when the
+input breaks a rule. Pixels already in the pipeline still leave, so an output line can
+end without ``pix_out_eol``. No virtual lines follow, the pipeline drains, and the block
+ignores the stream until the next start of frame that it honours. It never stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Rule broken
+   * - ``SOF_EARLY``
+     - a pixel with ``pix_in_sof`` while a frame is in progress (real or virtual lines,
+       or the drain); the start of frame itself is ignored
+   * - ``LINE_SHORT``
+     - ``pix_in_eol`` on a pixel before column ``LINE_WIDTH`` - 1
+   * - ``LINE_LONG``
+     - no ``pix_in_eol`` on column ``LINE_WIDTH`` - 1
+   * - ``HBLANK_SHORT``
+     - a line's first pixel fewer than 9 cycles after the previous line's last pixel
+   * - ``FRAME_LONG``
+     - a pixel without ``pix_in_sof`` after the last line's last pixel, while the frame is
+       still in progress
+
+A frame with too few lines shows as ``SOF_EARLY`` at the next frame. Events are raised
+only in a frame in progress, so a stream that arrives before the first commit, or while
+``ENABLE`` is 0, raises none.
+
+Pipeline
+--------
+
+Stage n holds the work on a pixel n - 1 cycles after the edge that sampled it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - 1
+     - input register at the west edge
+   * - 2
+     - window column from the input and the four line-store pixels, edge replication
+   * - 3 to 5
+     - absolute differences, adder trees and window sums; low-pass in parallel
+   * - 6 to 8
+     - leading one, reciprocal table and the normalization multiply in two stages
+   * - 9
+     - four vote candidates, one for each possible previous choice
+   * - 10
+     - vote select on the registered choice
+   * - 11
+     - high-pass and gain select, duplicated for each multiplier
+   * - 12, 13
+     - the two transfer multipliers
+   * - 14
+     - add low-pass, clip, steer to channel positions, bypass
+   * - 15 to 17
+     - carried unchanged in the base (desaturation in the final revision)
+   * - 18, 19
+     - transport to the east edge and output register
+
+Three paths are known to be hard. The hysteresis makes each choice depend on the
+previous one, a loop of bias add, compare and select. Stage 9 computes the outcome for
+each of the four possible previous choices, so the loop in stage 10 is only a 4:1
+select on the registered 2-bit choice. The select then steers one channel's high-pass
+into both multipliers, which gets stage 11 to itself, with the choice register
+duplicated for each multiplier. The SRAM's clock-to-output is 6.4 to 6.6 ns at the slow
+corner, so every read is captured in a register at the macro's pins and then gets a
+full stage to reach the window.
+
+Line buffer
+~~~~~~~~~~~
+
+Four line stores each hold one line of up to 960 pixel pairs in two macros: pairs 0 to
+479 in one and 480 to 959 in the other. A 64-bit word holds pixel 2p in bits [29:0] and
+pixel 2p + 1 in bits [59:30]. Bits [63:60] are written 0. The stores rotate: the store
+with the oldest line is read for the window and then overwritten with the current line
+at the same address, and it then holds the newest line.
+
+A read goes through the address register, the SRAM, the capture register and one
+transport stage, so it is issued two pairs ahead. The read of pair p + 2 is issued when
+pixel 2p is sampled, for all four stores. The write of pair p is issued when pixel 2p + 1
+is sampled, or with ``pix_in_eol`` for the half-filled last pair of an odd line. A macro
+so sees at most one read and one write per pixel pair, never in the same cycle. Pairs 0
+and 1 of the next line are read in the first cycles of horizontal blanking.
+
+Each store keeps three read pairs at the window, indexed by pair number modulo 3. Two are
+not enough: when ``pix_in_valid`` drops after an even pixel, the pair in use, the next
+pair and the pair just read are all live.
+
+Window former
+~~~~~~~~~~~~~
+
+The window is a shift register of ``WINDOW_WIDTH`` columns of 5 pixels. A new column
+enters for every real or virtual pixel, and the window holds while no pixel comes. At
+column 0 of a line every position is loaded with column 0, which gives the left edge. A
+virtual column repeats the newest column, which gives the right edge. For input row j
+(0 at the top), window row r takes the line that is min(4 - r, j) lines older than the
+input row, which repeats row 0 at the top. A virtual line takes the newest store's pixel
+as its input row, and it is written to the line store like a real line, which repeats
+the last row at the bottom.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_pix``
+     - 8.51 ns
+     - pixel datapath, line buffer, vote, active set
+   * - ``clk_reg``
+     - 20 ns
+     - register port, setting registers, held set, sticky flags
+
+The clocks are asynchronous. In the ``shift`` mode the tester drives both at 25 MHz.
+Setup uncertainty is 255 ps and hold uncertainty 50 ps in every mode. Timing is signed off
+at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
+
+Two handshakes cross between the domains. The held set goes to the pixel domain under a
+four-phase request and acknowledge: the register domain raises its request with the set
+steady, the pixel domain takes the set when its synchronized copy of the request is high
+(at once when it holds no set, otherwise at its next honoured start of frame) and raises
+its acknowledge, and both then return to low. After its own reset, the pixel domain
+raises a level that asks the register domain to offer the held set again. Events and the
+frame count go the other way under a second four-phase handshake, with the data held in
+the pixel domain while its request is up. Both carry only data that stays steady while
+sampled, and every control level passes a ``cac_sync``. The held set's data registers
+have no reset, so a register reset during a transfer can never tear the set that the
+pixel domain takes.
+
+Each reset is asserted asynchronously, released through a ``cac_reset_sync`` in its own
+domain, and clears only that domain. The minimum length and the effects are in the
+interface document (section Resets).
+
+Clock gating and test
+---------------------
+
+Clock gates idle the datapath stages whose input stage holds no pixel, real or virtual,
+so the pipeline stops during blanking once drained. Line-buffer reads and generated
+pixels open the gates they need. The valid and pass flags and the output stages are
+never gated. In bypass the sharpness, vote and transfer arithmetic stay gated, while the
+line buffer, the window and the centre-pixel delay run.
+
+Every flop is a scan flop. Eight chains never mix clocks: chains 0 to 6 in ``clk_pix``,
+chain 7 in ``clk_reg``. In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every clock
+gate is open through its test enable and the reset synchronizers are bypassed. The
+chains are stitched by location after global placement, and no chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is 1.6 times as wide as it is tall. Utilization is the standard-cell area of
+the scan-inserted base netlist over the core area less the macros' area, and it is 50%.
+The eight SRAMs are 784.48 um by 191.34 um, 1.20 mm2 together. The core is sized from
+the first synthesis so that the cells fill half of what the macros leave.
+
+The SRAMs keep orientations R0 and MX so that Metal5 straps cross their Metal4 supply
+pins. They stand in two columns of four in the west part of the core, with a corridor of
+at least 80 um between the core's west edge and the bank and a gap of at least 50 um
+between the columns, because only Metal2 and Metal4 run north to south and neither
+crosses a macro. Rows face each other in pairs across two east-west channels with all
+pins on the channel side, and the capture, address and write-data registers of each
+macro sit in its channel. The pixel band runs between the two pairs: the pixel input
+enters it at the west edge, where the window former sits, and the sharpness and low-pass
+work flows east. Vote, transfer filter and output register fill the east part of the
+core next to the output pins, and the register file sits in the north-east corner under
+the register pins. ``clk_pix`` enters on the south edge at the foot of the column gap.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5 and
+TopMetal1, and every SRAM gets a Metal5 VDD strap in its pin-side band, where VDD!
+reaches Metal4 only in short stubs, and VDD and VSS straps over its array.
+VDDARRAY! is tied to VDD. TopMetal2 belongs to the chip. Static IR drop stays within 3%
+on each rail, with the chip's TopMetal2 straps crossing ours as the sources.

@@ -1,0 +1,74 @@
+# Adelboden-CAC: the specification's limits for both revisions of the flat block cac
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size 31,500 cells, held at twice that
+cells = 63000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.5
+
+[[timing.clock]]
+name = ["clk_pix"]
+modes = ["func"]
+period_ns = 8.51
+uncertainty_ns = [0.05, 0.255]
+
+[[timing.clock]]
+name = ["clk_reg"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.255]
+
+[[timing.clock]]
+name = ["clk_pix", "clk_reg"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.255]
+
+[[timing.port]]
+name = ["pix_in_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["pix_out_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["clk_pix", "clk_reg"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_pixels_per_clock"
+min = 1.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 22
