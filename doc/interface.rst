@@ -144,7 +144,7 @@ the specification (section Frame timing). What the block does with a stream that
 these rules is given under Errors below.
 
 The corrected frame has the same size. Its pixel at row y, column x leaves ``LATENCY``
-= 19 cycles after the input pixel at row y + 2, column x + 2 (for ``WINDOW_WIDTH`` = 5),
+= 19 cycles after the input pixel at row y + 2, column x + 1 (``WINDOW_WIDTH`` is 3),
 which is the last pixel of its window. Precisely, if that input pixel is sampled at
 clock edge n, the output register loads the result at edge n + 18 and the next stage
 samples it at edge n + 19. Where the window's last pixel lies beyond the right or the
@@ -174,7 +174,7 @@ is ignored, and both are acknowledged.
      - ``ID``
      - [31:0]
      - RO
-     - 0x43414315
+     - 0x43414313
      - 0x434143 in [31:8], revision in [7:4] (1 base, 2 final), ``WINDOW_WIDTH`` in [3:0]
    * - 0x04
      - ``CONTROL``

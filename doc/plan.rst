@@ -58,7 +58,10 @@ mask all ones), ``cac_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en
 release, bypassed by ``test_mode``).
 
 The sizing parameter is ``WINDOW_WIDTH``, odd, from 3 to 7. We write h for
-(``WINDOW_WIDTH`` - 1) / 2. The window always has 5 rows.
+(``WINDOW_WIDTH`` - 1) / 2. The window always has 5 rows. The plan was 5, to be set
+after the first synthesis to the width whose logic cells (buffers and ties aside) come
+nearest the planned 31,500. Synthesis counted 26,554 at width 3, 38,681 at 5 and 50,471
+at 7, so the block is built at width 3 (h = 1).
 
 Function
 --------
@@ -157,7 +160,7 @@ Latency
 ``LATENCY`` is 19 cycles and is frozen for both revisions. An output pixel leaves
 ``LATENCY`` cycles after the last pixel of its window, input pixel (y + 2, x + h),
 counted from the edge that samples that pixel to the edge at which the next stage
-samples the output. ``LATENCY`` + h is at most 22 for every width (21 at width 5), so
+samples the output. ``LATENCY`` + h is at most 22 for every width (20 at width 3), so
 even the right-edge pixels, counted from the last real pixel they share, leave within
 22 cycles. Output rows 0 to ``FRAME_HEIGHT`` - 3 come from input rows 2 to
 ``FRAME_HEIGHT`` - 1, and the last two output rows from the two virtual lines below.

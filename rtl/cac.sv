@@ -1,6 +1,6 @@
 // Axial chromatic aberration corrector: pixel pipeline, line buffer and register port
 module cac #(
-    parameter int WINDOW_WIDTH = 5
+    parameter int WINDOW_WIDTH = 3
 ) (
     input  logic        clk_pix,
     input  logic        clk_reg,

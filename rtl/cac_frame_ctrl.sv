@@ -4,7 +4,7 @@
 // the virtual lines, issues the line-store reads and writes with their pair numbers, and
 // raises an error event and abandons the frame when the input breaks a rule.
 module cac_frame_ctrl #(
-    parameter int WINDOW_WIDTH = 5
+    parameter int WINDOW_WIDTH = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,

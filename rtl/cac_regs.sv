@@ -4,7 +4,7 @@
 // A commit write is checked one cycle later, when this write's own fields are in
 // place, against the same busy level that the crossing uses to accept it.
 module cac_regs #(
-    parameter int WINDOW_WIDTH = 5
+    parameter int WINDOW_WIDTH = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -5,7 +5,7 @@
 // by that sum through a leading-one detector, a reciprocal table and a multiply
 // split over two stages.
 module cac_sharpness #(
-    parameter int WINDOW_WIDTH = 5
+    parameter int WINDOW_WIDTH = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -5,7 +5,7 @@
 // low-pass, rounds, clips and steers each result to its channel. Stages 15 to 19
 // carry the pixel to the output register.
 module cac_transfer #(
-    parameter int WINDOW_WIDTH = 5
+    parameter int WINDOW_WIDTH = 3
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -4,7 +4,7 @@
 // of a line fills every position, a virtual column repeats the newest column, and the
 // window holds while no pixel enters.
 module cac_window #(
-    parameter int WINDOW_WIDTH = 5
+    parameter int WINDOW_WIDTH = 3
 ) (
     input  logic                            clk,
     input  logic                            rst_n,
