@@ -1,0 +1,66 @@
+# Layout settings for cac on IHP SG13G2
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# Design
+export DESIGN_NAME = cac
+export DESIGN_NICKNAME = cac
+export PLATFORM = ihp-sg13g2
+export FLOW_VARIANT = base
+export WORK_HOME ?= $(ROOT_DIR)/build/flow
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Netlist and constraints
+# flow.mk hands both to the flow as its synthesis results.
+export SYNTH_NETLIST_FILES ?= $(ROOT_DIR)/build/synth/cac.v
+export SDC_FILE ?= $(ROOT_DIR)/constraints/flow.sdc
+
+# Libraries and corners
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# Floorplan
+# The die and core are sized by floorplan.tcl from the netlist, so no
+# CORE_UTILIZATION or DIE_AREA is set here.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Macros, rows and power grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing repair
+# Hold into the SRAM inputs needs a margin of its own.
+export HOLD_SLACK_MARGIN = 0.1
+
+# Stage inputs
+# The flow knows only some of its hook scripts as inputs, so the rest are
+# listed here to have a changed hook redo its stage and the ones after it.
+FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
+  $(MAKE_TRACKS) $(FASTROUTE_TCL)
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)

@@ -1,0 +1,78 @@
+# Layout of cac from the synthesized netlist through global placement
+#
+#   make -f flow/flow.mk floorplan | place | timing | congestion | repair | clean
+
+ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
+include $(ROOT)/tools/tools.mk
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+WORK_HOME ?= $(ROOT)/build/flow
+NETLIST ?= $(ROOT)/build/synth/cac.v
+SDC ?= $(ROOT)/constraints/flow.sdc
+CONFIG = $(ROOT)/flow/config.mk
+
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cac/base
+OUT = $(WORK_HOME)/cac
+
+# The stock flow, with the netlist and SDC copied in as its synthesis results.
+# The -o options keep it from trying to synthesize them again.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
+	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place timing congestion repair clean
+.DELETE_ON_ERROR:
+
+# Synthesis results
+# The SDC sources its parts from its own folder, so the flow gets a file
+# that sources it in place instead of a copy.
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	mkdir -p $(@D)
+	cp -p $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(wildcard $(ROOT)/constraints/*.sdc)
+	mkdir -p $(@D)
+	echo "source $(SDC)" > $@
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Stages
+floorplan: $(RESULTS)/1_synth.odb
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk $(OUT)/placed.def $(OUT)/placed.v $(OUT)/placed.png
+
+# Placed design for sign-off and equivalence, and a picture of it
+$(OUT)/placed.def: $(RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< DEF_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+$(OUT)/placed.v: $(RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	ODB_FILE=$< VERILOG_FILE=$@ $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_verilog.tcl
+
+$(OUT)/placed.png: $(OUT)/placed.def $(ROOT)/flow/image.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DEF_FILE=$< IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(ROOT)/flow/image.tcl
+
+# Worst paths after placement, at the slow corner
+timing: place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+# Setup and hold repair of the placed design, to judge the floorplan by; the
+# later stages start from the placed design without it.
+repair: place
+	$(ORFS) place_repair_timing
+
+# Global route estimate of the placed design
+congestion: place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
+
+clean:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(OUT)
