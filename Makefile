@@ -1,0 +1,35 @@
+# Adelboden-CAC: build, checks and sign-off of the block cac
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include tools/tools.mk
+
+SIGNOFF_CONFIG := signoff/cac.toml
+PLACED_DEF := build/flow/cac/placed.def
+
+.PHONY: ci bench place early check-floorplan equivalence-placed signoff clean
+
+# Function checks: lock, design, bench and mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+
+# Layout through global placement
+place: synth
+	$(MAKE) --no-print-directory -f flow/flow.mk place
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+
+# Equivalence of the placed netlist with the RTL
+equivalence-placed: place
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/flow/cac/placed.v
+
+ci: bench place early check-floorplan equivalence-placed
+
+clean:
+	rm -rf build/synth build/flow build/eq build/signoff
