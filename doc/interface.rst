@@ -401,7 +401,10 @@ synchronizer.
      - The pixel domain holds no set, stops processing and ignores the stream.
        ``pix_out_valid`` is low during the reset and until the first honoured start of
        frame has produced output. After release the pixel domain fetches the held set
-       (last committed) by itself. ``FRAME_COUNT`` restarts at 0.
+       (last committed) by itself. ``FRAME_COUNT`` restarts at 0. Error events that
+       have not reached ``STATUS`` when the reset asserts are lost with the rest of
+       the pixel domain, so an event up to 40 ``clk_reg`` cycles before the reset may
+       never show.
    * - both
      - As power-up: nothing is processed until the first commit.
 

@@ -45,9 +45,10 @@ module cac_cfg_sync (
     logic        offer;
     logic        held_valid;
     logic        take_synced;
-    logic        set_valid_synced;
+    logic        need_synced;
     logic        settings_idle;
     logic        take;
+    logic        need;
 
     logic        held_enable;
     logic        held_bypass;
@@ -67,12 +68,11 @@ module cac_cfg_sync (
         .q(take_synced)
     );
 
-    // the pixel side asks for the set again while it holds none
-    cac_sync u_set_valid_sync (
+    cac_sync u_need_sync (
         .clk(clk_reg),
         .rst_n(rst_reg_n),
-        .d(set_valid),
-        .q(set_valid_synced)
+        .d(need),
+        .q(need_synced)
     );
 
     assign settings_idle = ~offer & ~take_synced;
@@ -110,7 +110,7 @@ module cac_cfg_sync (
                 offer <= 1'b1;
             end else if (offer & take_synced) begin
                 offer <= 1'b0;
-            end else if (settings_idle & ~set_valid_synced & held_valid) begin
+            end else if (settings_idle & need_synced & held_valid) begin
                 offer <= 1'b1;
             end
         end
@@ -154,7 +154,12 @@ module cac_cfg_sync (
         if (!rst_pix_n) begin
             take <= 1'b0;
             set_valid <= 1'b0;
+            need <= 1'b0;
         end else begin
+            // The request for the held set rises only after the reset, so the
+            // register side stays idle during a pixel reset and accepts a commit.
+            need <= ~set_valid & ~capture;
+
             if (capture) begin
                 take <= 1'b1;
             end else if (~offer_seen) begin
