@@ -51,7 +51,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=sizes",
+      "+test=vote",
+      "+test=regs",
+      "+test=errors",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
