@@ -4,7 +4,8 @@
 # hold uses the same uncertainty in both). The sign-off modes func.sdc and
 # shift.sdc hold the two pins by case analysis instead.
 # Source it again after clock tree synthesis, with ::clock_tree_built set to
-# 1, so that the port delays take the built tree's mean arrival.
+# 1, so that the port delays take the built tree's mean arrival. Once is all:
+# /opt/signoff/sdc.tcl refuses to replace a delay that has a reference pin.
 set cac_sdc_dir [file dirname [info script]]
 source $cac_sdc_dir/clocks_func.sdc
 source $cac_sdc_dir/environment.sdc
