@@ -28,3 +28,13 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      -
      - 447,097
      - :doc:`syn-01-window-width`
+   * - place-01
+     - 50edc1d
+     - global placement, detailed placement and repair
+     - +0.10
+     - 0.00
+     - -0.70
+     - 1.1%
+     -
+     - 563,772
+     - :doc:`place-01-floorplan`
