@@ -3,11 +3,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include tools/tools.mk
+include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/cac.toml
 PLACED_DEF := build/flow/cac/placed.def
 
-.PHONY: ci bench place early check-floorplan equivalence-placed signoff clean
+.PHONY: ci bench place early check-floorplan equivalence-placed ci-own-checks clean
 
 # Function checks: lock, design, bench and mutants
 bench:
@@ -29,7 +30,11 @@ check-floorplan: place
 equivalence-placed: place
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/flow/cac/placed.v
 
-ci: bench place early check-floorplan equivalence-placed
+ci: bench place early check-floorplan equivalence-placed ci-own-checks
+
+# Own checks that need no routed layout, and each one's bad input
+ci-own-checks: place
+	$(MAKE) --no-print-directory scan-sim reset-x reset-x-netlist sram-supply own-checks-bad
 
 clean:
 	rm -rf build/synth build/flow build/eq build/signoff

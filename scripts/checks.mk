@@ -1,0 +1,117 @@
+# Own checks of cac beyond sign-off, included by the project's Makefile
+
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+include tools/sim.mk
+
+CHECKS_DIR := build/checks
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+# Inputs
+# The checks read the routed layout once it exists, else the placed one.
+LAYOUT_STAGE ?= $(if $(wildcard build/flow/cac/final.def),final,placed)
+SCAN_NETLIST ?= build/flow/cac/$(LAYOUT_STAGE).v
+SCAN_REPORT ?= build/flow/reports/ihp-sg13g2/cac/base/scan_chains.txt
+SUPPLY_DEF ?= build/flow/cac/$(LAYOUT_STAGE).def
+LAYER_GDS ?= build/flow/cac/final.gds
+RESET_X_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+RESET_X_NETLIST ?= $(SCAN_NETLIST)
+
+SCAN_DIR ?= $(CHECKS_DIR)/scan_sim
+RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
+BAD_DIR := $(CHECKS_DIR)/bad
+
+OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
+
+.PHONY: $(OWN_CHECKS) own-checks own-checks-bad
+
+# $(call need,FILES): a missing input fails the check
+need = @for file in $(1); do \
+    [ -f "$$file" ] || { echo "$@: cannot run, $$file is missing"; exit 1; }; done
+
+# $(call passed,LOG,PASS_LINE): the run must have ended on its pass line
+passed = grep -E '(SCAN|RESET-X) ' $(1) | head -20; \
+    if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1); then echo "$@: FAIL, see $(1)"; exit 1; fi
+
+# Scan shift through every chain
+scan-sim:
+	$(call need,$(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS))
+	@mkdir -p $(SCAN_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@lengths=$$(python3 scripts/scan_lengths.py $(SCAN_REPORT) $(SCAN_NETLIST)) || exit 1; \
+	echo "scan-sim: $(SCAN_NETLIST) $$lengths"; \
+	status=0; $(call sim_netlist,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log,$$lengths) || status=$$?; \
+	$(call passed,$(SCAN_DIR)/sim.log,SCAN PASS)
+
+# Control outputs after reset, four-state RTL
+reset-x:
+	$(call need,$(RESET_X_RTL) $(CELL_MODELS))
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(RESET_X_RTL) $(CELL_MODELS) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@echo "reset-x: $(words $(RESET_X_RTL)) RTL files from $(dir $(firstword $(RESET_X_RTL)))"; \
+	status=0; $(call sim_rtl,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)/sim.log) || status=$$?; \
+	$(call passed,$(RESET_X_DIR)/sim.log,RESET-X PASS)
+
+# The same on the stitched netlist, in functional mode
+reset-x-netlist:
+	$(call need,$(RESET_X_NETLIST) $(CELL_MODELS))
+	@mkdir -p $(RESET_X_DIR)_netlist
+	@printf '%s\n' $(CELL_MODELS) $(RESET_X_NETLIST) tb/reset_x_tb.sv > $(RESET_X_DIR)_netlist/files.f
+	@echo "reset-x-netlist: $(RESET_X_NETLIST)"; \
+	status=0; $(call sim_netlist,$(RESET_X_DIR)_netlist/files.f,reset_x_tb,$(RESET_X_DIR)_netlist/sim.log,+netlist) || status=$$?; \
+	$(call passed,$(RESET_X_DIR)_netlist/sim.log,RESET-X PASS)
+
+# No chip layer in the GDS
+gds-layers:
+	$(call need,$(LAYER_GDS))
+	$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(LAYER_GDS)
+
+# Metal5 straps over the SRAMs' VDD! stubs
+sram-supply:
+	$(call need,$(SUPPLY_DEF))
+	python3 scripts/check_sram_supply.py --def $(SUPPLY_DEF)
+
+# Every check runs, and one that fails or cannot run fails the whole.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: $(words $(OWN_CHECKS)) checks passed"
+
+# Bad inputs
+# Each check must fail on its bad input with a violation of its own kind,
+# not because it could not run.
+# $(call expect_fail,NAME,MAKE_ARGUMENTS,VIOLATION)
+expect_fail = if $(CHECKS_MAKE) $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
+        echo "own-checks-bad: $(1) passed on a bad input"; bad=1; \
+    elif ! grep -q -E '$(3)' $(BAD_DIR)/$(1).log; then \
+        echo "own-checks-bad: $(1) failed without the expected violation, see $(BAD_DIR)/$(1).log"; bad=1; \
+    else \
+        echo "own-checks-bad: $(1) fails as it must: $$(grep -m1 -E '$(3)' $(BAD_DIR)/$(1).log)"; \
+    fi
+
+own-checks-bad:
+	$(call need,$(SCAN_NETLIST) $(SCAN_REPORT) $(SUPPLY_DEF))
+	@python3 scripts/make_bad_cases.py scan-swap --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(BAD_DIR)/scan-swap.v
+	@python3 scripts/make_bad_cases.py scan-cut --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(BAD_DIR)/scan-cut.v
+	@python3 scripts/make_bad_cases.py strap-removed --def $(SUPPLY_DEF) --out $(BAD_DIR)/strap-removed.def
+	@python3 scripts/make_bad_cases.py strap-moved --def $(SUPPLY_DEF) --out $(BAD_DIR)/strap-moved.def
+	@python3 scripts/make_bad_cases.py rtl-no-reset --out $(BAD_DIR)/rtl-no-reset-src
+	$(KLAYOUT_PYTHON) scripts/check_gds_layers.py tests/cases/gds_clean.gds
+	@bad=0; \
+	$(call expect_fail,scan-swap,scan-sim SCAN_NETLIST=$(BAD_DIR)/scan-swap.v SCAN_DIR=$(BAD_DIR)/scan-swap,SCAN FAIL chain); \
+	$(call expect_fail,scan-cut,scan-sim SCAN_NETLIST=$(BAD_DIR)/scan-cut.v SCAN_DIR=$(BAD_DIR)/scan-cut,SCAN FAIL chain 7); \
+	$(call expect_fail,rtl-no-reset,reset-x RESET_X_RTL="$$(tr '\n' ' ' < $(BAD_DIR)/rtl-no-reset-src/rtl.f)" RESET_X_DIR=$(BAD_DIR)/rtl-no-reset,RESET-X FAIL reg_ack); \
+	$(call expect_fail,gds-topmetal2,gds-layers LAYER_GDS=tests/cases/gds_topmetal2.gds,FAIL TopMetal2); \
+	$(call expect_fail,strap-removed,sram-supply SUPPLY_DEF=$(BAD_DIR)/strap-removed.def,FAIL .* no VDD Metal5 strap); \
+	$(call expect_fail,strap-moved,sram-supply SUPPLY_DEF=$(BAD_DIR)/strap-moved.def,FAIL .* no via); \
+	$(call expect_fail,gds-missing,gds-layers LAYER_GDS=$(BAD_DIR)/none.gds,cannot run); \
+	exit $$bad

@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Write the faulty copies of real inputs on which the project's own checks must fail."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+
+class Failure(Exception):
+    pass
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def replace_once(text, old, new, where):
+    if text.count(old) != 1:
+        raise Failure("%s: '%s' found %d times, once expected" % (where, old.strip(), text.count(old)))
+    return text.replace(old, new)
+
+
+# Scan netlist
+
+def chain_ends(report):
+    """First and last flop of each chain in the stitching report."""
+    ends = {}
+    for line in read(report).splitlines():
+        match = re.match(r"chain (\d+) \S+ \d+ flops, first (\S+), last (\S+)$", line)
+        if not match:
+            raise Failure("%s: unparsed line: %s" % (report, line))
+        ends[int(match.group(1))] = (match.group(2).replace("\\", ""), match.group(3).replace("\\", ""))
+    return ends
+
+
+def scan_pin(text, instance):
+    """Span of the net expression on the SCD pin of an instance."""
+    header = re.search(r"^\s*\w+\s+%s\s+\(" % re.escape("\\" + instance + " "), text, re.M)
+    if not header:
+        raise Failure("instance %s not found in the netlist" % instance)
+    pin = re.compile(r"\.SCD\(((?:\\\S+ )|[^)]*)\)").search(text, header.end())
+    if not pin or text.find(";", header.end(), pin.start()) >= 0:
+        raise Failure("instance %s has no SCD pin" % instance)
+    return pin.start(1), pin.end(1)
+
+
+def scan_swap(netlist, report, output):
+    # The last links of chains 1 and 4 trade their scan inputs, so both chains keep their length.
+    ends = chain_ends(report)
+    first, second = ends[1][1], ends[4][1]
+    text = read(netlist)
+    spans = sorted([scan_pin(text, first), scan_pin(text, second)])
+    (a1, a2), (b1, b2) = spans
+    text = text[:a1] + text[b1:b2] + text[a2:b1] + text[a1:a2] + text[b2:]
+    write(output, text)
+    print("make_bad_cases: %s, scan inputs of %s and %s swapped" % (output, first, second))
+
+
+def scan_cut(netlist, report, output):
+    last = chain_ends(report)[7][1]
+    text = read(netlist)
+    start, end = scan_pin(text, last)
+    write(output, text[:start] + text[end:])
+    print("make_bad_cases: %s, scan input of %s (chain 7) cut" % (output, last))
+
+
+# SRAM straps
+
+def band_strap(text, instance, scale):
+    """The DEF line of the 16 um Metal5 strap that crosses the instance's lower or upper band."""
+    component = re.search(r"^\s*- %s RM_\S+ \+ \w+ \( (-?\d+) (-?\d+) \) (\w+) ;" % re.escape(instance), text, re.M)
+    if not component:
+        raise Failure("SRAM instance %s not found in the DEF" % instance)
+    x, y = int(component.group(1)), int(component.group(2))
+    for match in re.finditer(r"^(\s+NEW Metal5 %d \+ SHAPE STRIPE) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+|\*) \)$" % (16 * scale),
+                             text, re.M):
+        if x <= int(match.group(2)) <= x + 10 * scale and y <= int(match.group(3)) <= y + 191.34 * scale:
+            return match
+    raise Failure("no Metal5 band strap over %s" % instance)
+
+
+def sram_strap(def_path, output, move):
+    text = read(def_path)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise Failure("%s: no UNITS DISTANCE MICRONS line" % def_path)
+    scale = int(units.group(1))
+    instance = r"u_line_buffer.g_store\[2\].u_store.g_macro\[1\].u_sram.u_macro"
+    strap = band_strap(text, instance, scale)
+    if move:
+        # Moved 10 um, the strap still crosses the stubs but no longer covers their vias.
+        start_x, start_y, end_x, end_y = strap.group(2, 3, 4, 5)
+        end_y = end_y if end_y == "*" else str(int(end_y) + 10 * scale)
+        moved = "%s ( %s %d ) ( %s %s )" % (strap.group(1), start_x, int(start_y) + 10 * scale, end_x, end_y)
+        text = text[:strap.start()] + moved + text[strap.end():]
+        print("make_bad_cases: %s, band strap of %s moved 10 um north" % (output, instance.replace("\\", "")))
+    else:
+        text = text[:strap.start()] + text[strap.end() + 1:]
+        print("make_bad_cases: %s, band strap of %s removed" % (output, instance.replace("\\", "")))
+    write(output, text)
+
+
+# RTL
+
+def rtl_no_reset(root, output):
+    # reg_ack keeps its value while rst_reg_n is low, as if its reset had been left out.
+    files = json.loads(read(os.path.join(root, "design.json")))["files"]
+    for name in files:
+        text = read(os.path.join(root, name))
+        if name.endswith("cac_regs.sv"):
+            text = replace_once(text, "            reg_ack <= 1'b0;\n", "", name)
+        write(os.path.join(output, os.path.basename(name)), text)
+    write(os.path.join(output, "rtl.f"), "".join(os.path.join(os.path.abspath(output), os.path.basename(name)) + "\n"
+                                                   for name in files))
+    print("make_bad_cases: %s, %d RTL files, reset of reg_ack removed" % (output, len(files)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case", choices=["scan-swap", "scan-cut", "strap-removed", "strap-moved", "rtl-no-reset"])
+    parser.add_argument("--netlist")
+    parser.add_argument("--report")
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        if arguments.case == "scan-swap":
+            scan_swap(arguments.netlist, arguments.report, arguments.out)
+        elif arguments.case == "scan-cut":
+            scan_cut(arguments.netlist, arguments.report, arguments.out)
+        elif arguments.case in ("strap-removed", "strap-moved"):
+            sram_strap(arguments.def_path, arguments.out, arguments.case == "strap-moved")
+        else:
+            rtl_no_reset(arguments.root, arguments.out)
+    except (Failure, OSError, KeyError, TypeError) as error:
+        print("make_bad_cases: cannot write %s: %s" % (arguments.case, error))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
