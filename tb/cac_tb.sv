@@ -70,7 +70,7 @@ package cac_bench_pkg;
   function automatic void natural_image(bench_random rng, int width, height,
                                         output bit [29:0] image[]);
     int scene[];
-    int blurred[3][];
+    int blurred[];
     int base = rng.range(100, 700);
     int slope_x = rng.range(-300, 300);
     int slope_y = rng.range(-300, 300);
@@ -105,8 +105,10 @@ package cac_bench_pkg;
 
     band_radius = new[3 * (width / band + 1)];
     foreach (band_radius[i]) band_radius[i] = rng.range(0, 2);
+    // one flat array for the three channels: the simulator drops writes into an
+    // unpacked array of dynamic arrays
+    blurred = new[3 * width * height];
     for (int c = 0; c < 3; c++) begin
-      blurred[c] = new[width * height];
       for (int y = 0; y < height; y++)
         for (int x = 0; x < width; x++) begin
           int radius = band_radius[3 * (x / band) + c];
@@ -119,11 +121,11 @@ package cac_bench_pkg;
             total += scene[y * width + xx];
             count++;
           end
-          blurred[c][y * width + x] = clip10(total / count + ((c == 1) ? 0 : rng.range(-3, 3)));
+          blurred[c * width * height + y * width + x] = clip10(total / count + ((c == 1) ? 0 : rng.range(-3, 3)));
         end
     end
     image = new[width * height];
-    foreach (image[i]) image[i] = pack(blurred[0][i], blurred[1][i], blurred[2][i]);
+    foreach (image[i]) image[i] = pack(blurred[i], blurred[width * height + i], blurred[2 * width * height + i]);
   endfunction
 
   // One frame as driven: its image, the settings it should run on, and the edge of every pixel
@@ -240,17 +242,18 @@ package cac_bench_pkg;
     // output pixels relative to the start of frame; with an error, only the windows that
     // closed before it
     function void expected_outputs(int window_width, int candidates, output output_t outputs[$]);
-      bit [29:0] frame_out[2][];
+      bit [29:0] frame_first[];
+      bit [29:0] frame_last[];
       outputs.delete();
-      for (int c = 0; c < candidates; c++)
-        correct_frame(image, set[c], window_width, frame_out[c]);
+      correct_frame(image, set[0], window_width, frame_first);
+      correct_frame(image, set[candidates - 1], window_width, frame_last);
       for (int y = 0; y < height; y++)
         for (int x = 0; x < width; x++) begin
           output_t o;
           o.window_edge = window_edge(y + 2, x + half);
           o.load_edge = o.window_edge + 18;
-          o.data[0] = frame_out[0][y * width + x];
-          o.data[1] = frame_out[candidates - 1][y * width + x];
+          o.data[0] = frame_first[y * width + x];
+          o.data[1] = frame_last[y * width + x];
           o.sof = (y == 0 && x == 0);
           o.eol = (x == width - 1);
           if (error_edge < 0 || o.window_edge < error_edge) outputs.push_back(o);
@@ -631,8 +634,6 @@ module cac_tb;
       fail($sformatf("reg_ack %b outside an access at %0t", reg_ack, $realtime));
   end
 
-  // Four-phase access. It starts at once when called at the clk_reg falling edge where the
-  // previous access saw reg_ack low, so that two accesses can run back to back.
   // Every access goes through one process, so that the simulator compiles the handshake once.
   bit        call_write;
   bit [7:0]  call_address;
@@ -665,6 +666,8 @@ module cac_tb;
     end
   end
 
+  // Four-phase access. It starts at once when called at the clk_reg falling edge where the
+  // previous access saw reg_ack low, so that two accesses can run back to back.
   task automatic reg_access_body(input bit write, input bit [7:0] address, input bit [31:0] data,
                                  output bit [31:0] read_data, input int hold, input bit strict);
     int   sample_edge;
@@ -681,7 +684,6 @@ module cac_tb;
     guard = 0;
     do begin
       @(negedge clk_reg);
-      last_access_time = reg_edge_time;
       if (strict && reg_edge == sample_edge && reg_ack !== 1'b0)
         fail($sformatf("reg_ack rose at the edge that samples reg_req (addr %h)", address));
       if (strict && reg_edge == sample_edge + 1 && reg_ack !== 1'b1)
@@ -692,7 +694,6 @@ module cac_tb;
         break;
       end
     end while (reg_ack !== 1'b1);
-    if (reg_edge == sample_edge) last_access_time = reg_edge_time;
     last_access_time = reg_edge_time - (reg_edge - sample_edge) * REG_PERIOD;
     read_data = reg_rdata;
     held = reg_rdata;
@@ -885,6 +886,24 @@ module cac_tb;
     reg_copy.brightness_floor = s.brightness_floor;
   endtask
 
+  function automatic void reg_copy_store(bit [7:0] address, bit [31:0] data);
+    case (address)
+      ADDR_CONTROL: begin
+        reg_copy.enable = data[0];
+        reg_copy.bypass = data[1];
+      end
+      ADDR_LINE_WIDTH:       reg_copy.line_width = data[10:0];
+      ADDR_FRAME_HEIGHT:     reg_copy.frame_height = data[10:0];
+      ADDR_GAIN_R:           reg_copy.gain[0] = data[7:0];
+      ADDR_GAIN_G:           reg_copy.gain[1] = data[7:0];
+      ADDR_GAIN_B:           reg_copy.gain[2] = data[7:0];
+      ADDR_VOTE_MARGIN:      reg_copy.vote_margin = data[11:0];
+      ADDR_VOTE_HYSTERESIS:  reg_copy.vote_hysteresis = data[11:0];
+      ADDR_BRIGHTNESS_FLOOR: reg_copy.brightness_floor = data[15:0];
+      default: ;
+    endcase
+  endfunction
+
   function automatic bit size_in_range(cac_settings_t s);
     return s.line_width >= 16 && s.line_width <= 1920 && s.frame_height >= 8 && s.frame_height <= 1080;
   endfunction
@@ -899,6 +918,7 @@ module cac_tb;
     if (!commit_waiting && last_access_time < pending_free_time)
       bench_bug("commit while COMMIT_PENDING may still read 1");
     if (refused) begin
+      // the register domain sets it at once, so it must read 1 from the next cycle on
       note_event(FLAG_COMMIT_REFUSED, last_access_time - FLAG_DELAY + REG_PERIOD);
     end else begin
       held_valid = 1;
@@ -913,6 +933,17 @@ module cac_tb;
         pix_set_edge = pix_edge_after(commit_time + COMMIT_MARGIN);
         pending_free_time = commit_time + FLAG_DELAY;
       end
+    end
+  endtask
+
+  // writes without a commit must not reach the set that waits
+  task automatic scribble_settings();
+    bit [7:0] fields[9] = '{ADDR_CONTROL, ADDR_LINE_WIDTH, ADDR_FRAME_HEIGHT, ADDR_GAIN_R, ADDR_GAIN_G,
+                            ADDR_GAIN_B, ADDR_VOTE_MARGIN, ADDR_VOTE_HYSTERESIS, ADDR_BRIGHTNESS_FLOOR};
+    foreach (fields[i]) begin
+      bit [31:0] value = rng.next() & ~32'h100;
+      reg_write_word(fields[i], value);
+      reg_copy_store(fields[i], value);
     end
   endtask
 
@@ -1317,6 +1348,7 @@ module cac_tb;
     if (commit) begin
       if ($realtime < pending_free_time || commit_waiting) wait_commit_idle("before a commit");
       commit_settings(s);
+      if (commit_waiting) scribble_settings();
     end
     start = busy_until + gap;
     if (start < quiet_until) start = quiet_until;
@@ -1385,24 +1417,6 @@ module cac_tb;
     endcase
   endfunction
 
-  function automatic void store_register(bit [7:0] address, bit [31:0] data);
-    case (address)
-      ADDR_CONTROL: begin
-        reg_copy.enable = data[0];
-        reg_copy.bypass = data[1];
-      end
-      ADDR_LINE_WIDTH:       reg_copy.line_width = data[10:0];
-      ADDR_FRAME_HEIGHT:     reg_copy.frame_height = data[10:0];
-      ADDR_GAIN_R:           reg_copy.gain[0] = data[7:0];
-      ADDR_GAIN_G:           reg_copy.gain[1] = data[7:0];
-      ADDR_GAIN_B:           reg_copy.gain[2] = data[7:0];
-      ADDR_VOTE_MARGIN:      reg_copy.vote_margin = data[11:0];
-      ADDR_VOTE_HYSTERESIS:  reg_copy.vote_hysteresis = data[11:0];
-      ADDR_BRIGHTNESS_FLOOR: reg_copy.brightness_floor = data[15:0];
-      default: ;
-    endcase
-  endfunction
-
   task automatic check_all_registers(string where);
     for (int a = 0; a < 256; a += 4)
       if (a != ADDR_STATUS) reg_expect(8'(a), register_value(8'(a)), where);
@@ -1457,7 +1471,7 @@ module cac_tb;
   task automatic test_gaps();
     watchdog_limit = 2.0e6;
     check_id();
-    for (int f = 0; f < 8; f++) begin
+    for (int f = 0; f < 14; f++) begin
       int width = rng.chance(50) ? 2 * rng.range(8, 40) + 1 : rng.range(16, 80);
       int height = rng.range(8, 11);
       cac_settings_t s = random_settings(width, height);
@@ -1629,10 +1643,11 @@ module cac_tb;
     frame_with(s, job, group);
 
     // close scores around small margins and large hysteresis
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 8; i++) begin
       s = sized(17 + 2 * i, 8);
       s.vote_margin = rng.range(0, 12);
       s.vote_hysteresis = (i == 4) ? 4095 : rng.range(0, 30);
+      s.bypass = i == 7;
       s.brightness_floor = rng.range(0, 200);
       for (int c = 0; c < 3; c++) s.gain[c] = rng.range(0, 255);
       job = new($sformatf("close scores %0d", i), 17 + 2 * i, 8, WINDOW_WIDTH);
@@ -1848,7 +1863,7 @@ module cac_tb;
       bit [31:0] patterns[4] = '{32'hFFFF_FEFF, 32'h0, rng.next() & 32'hFFFF_FEFF, 32'hAAAA_A455};
       foreach (patterns[p]) begin
         reg_write_word(settings[i], patterns[p]);
-        store_register(settings[i], patterns[p]);
+        reg_copy_store(settings[i], patterns[p]);
         reg_expect(settings[i], register_value(settings[i]) & register_mask(settings[i]), "read back");
       end
     end
@@ -1872,7 +1887,7 @@ module cac_tb;
     reg_read_word(ADDR_GAIN_G, data, 12);
     if (data != 50) fail($sformatf("long read of GAIN_G gave %0d", data));
     reg_write_word(ADDR_GAIN_G, 51, 12);
-    store_register(ADDR_GAIN_G, 51);
+    reg_copy_store(ADDR_GAIN_G, 51);
     reg_expect(ADDR_GAIN_G, 51, "long write");
 
     // the first commit is taken at once; a commit held long is carried out once
@@ -1883,7 +1898,7 @@ module cac_tb;
 
     // a second commit while one is pending is refused, its other fields are still written
     reg_write_word(ADDR_GAIN_R, 200);
-    store_register(ADDR_GAIN_R, 200);
+    reg_copy_store(ADDR_GAIN_R, 200);
     commit_write(1, 0);
     reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after a refused commit");
     check_status("refused commit");
@@ -2127,6 +2142,7 @@ module cac_tb;
         reg_free_time = -1;
         reg_access(0, ADDR_CONTROL, 0, data, 0, 0);
         if (data != 0) fail($sformatf("first read after rst_reg_n: CONTROL %h", data));
+        check_status("right after rst_reg_n");
       end
       stream_clear();
       small_frame($sformatf("after %s %0.1f ns into a commit", pixel ? "rst_pix_n" : "rst_reg_n", offset), group);
