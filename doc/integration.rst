@@ -30,9 +30,9 @@ final RTL drop.
 Blanking
 --------
 
-The source must leave at least 8 idle cycles between lines and, after the last line,
-about two line periods of vertical blanking plus 20 cycles (specification, section
-Blanking and frame order). At 1920 by 1080 and 50 frames per second with a
+The source must leave at least 8 idle cycles between lines. The next start of frame may
+come two line periods plus 21 cycles after the last line's last pixel at the earliest
+(specification, section Blanking and frame order). At 1920 by 1080 and 50 frames per second with a
 117.5 MHz clock, a frame has 2,350,000 cycles, so 1,085 line periods of 2,165 cycles
 leave 245 idle cycles per line and five lines of vertical blanking.
 

@@ -348,7 +348,8 @@ The error flags are raised in the pixel domain (section Errors) and sent to the 
 domain by a handshake, together with ``FRAME_COUNT``. A flag appears in ``STATUS`` within
 40 ``clk_reg`` cycles of its event, and stays until software writes 1 to it. An event in
 the same cycle as the clearing write, or any later one, leaves the flag set. A flag is
-never lost and never shows an event twice, however the events and clears fall.
+never lost and never shows an event twice, however the events and clears fall, except
+that ``rst_pix_n`` drops events that have not yet crossed (section Resets).
 ``COMMIT_REFUSED`` belongs to the register domain and behaves the same way.
 
 Requests that meet

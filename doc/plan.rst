@@ -191,8 +191,9 @@ A line's first pixel must come at least 9 cycles after the previous line's last 
 prefetch of the next line's first two pixel pairs. A frame is honoured when its start of
 frame is sampled at or after edge E(v1) + h + 20, where E(v1) is the last column of
 virtual line 1. The pipeline has then drained, so new settings never meet a pixel of the
-old frame. With lines of period P and B idle cycles, the vertical blanking must be at
-least 2P + B + h + 21 cycles after the last line's last pixel (about two line periods).
+old frame. With regular lines of period P and at least 8 idle cycles, the next start of
+frame may come 2P + h + 20 cycles after the last line's last pixel at the earliest
+(about two line periods).
 
 A start of frame is honoured when the pixel domain holds a set with ``ENABLE`` set and
 no frame is in progress. A held set that waits is adopted at that start of frame, before
