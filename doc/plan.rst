@@ -191,7 +191,8 @@ A line's first pixel must come at least 9 cycles after the previous line's last 
 prefetch of the next line's first two pixel pairs. A frame is honoured when its start of
 frame is sampled at or after edge E(v1) + h + 20, where E(v1) is the last column of
 virtual line 1. The pipeline has then drained, so new settings never meet a pixel of the
-old frame. With regular lines of period P and at least 8 idle cycles, the next start of
+old frame. An early start of frame during the drain raises ``SOF_EARLY`` but does not
+lengthen the drain. With regular lines of period P and at least 8 idle cycles, the next start of
 frame may come 2P + h + 20 cycles after the last line's last pixel at the earliest
 (about two line periods).
 
