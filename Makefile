@@ -10,9 +10,9 @@ PLACED_DEF := build/flow/cac/placed.def
 
 .PHONY: ci bench place early check-floorplan equivalence-placed ci-own-checks clean
 
-# Function checks: lock, design, bench and mutants
+# Function checks: lock, design, bench, mutants and coverage
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(THREADS)
 
 # Layout through global placement
 place: synth
