@@ -138,9 +138,16 @@ module cac_cfg_sync (
     always_ff @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
             offer_seen <= 1'b0;
-            offered_enable <= 1'b0;
         end else begin
             offer_seen <= offer_synced;
+        end
+    end
+
+    // ENABLE is copied only under the synchronized offer, while the held set is steady
+    always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+        if (!rst_pix_n) begin
+            offered_enable <= 1'b0;
+        end else if (offer_synced) begin
             offered_enable <= held_enable;
         end
     end
