@@ -53,8 +53,37 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Timing repair
-# Hold into the SRAM inputs needs a margin of its own.
+# Estimates take the wires of each corner as sign-off extracts them. Hold
+# into the SRAM inputs needs a margin of its own, and setup and the
+# electrical limits keep a small one for what routing adds.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc_corners.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
+
+# Clock tree
+# The library's fanout limit of 8 binds the tree's leaves too. No buffer
+# distance is given: at 160 um the tree builder put repeater chains 20 to
+# 31 buffers deep between the south pins and the sinks (2.8 ns of latency),
+# where its own spacing gives 6 to 15 levels with every fanout at 8 or less.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CAC_SDC_FILE = $(ROOT_DIR)/constraints/flow.sdc
+
+# Routing
+# route_setup.tcl sets the capacity for global routing and puts antenna
+# diodes at the SRAM pins. Overflow is accepted so that the congestion map
+# is always written: the global_route target of flow.mk stops there, and
+# its map is read before detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -allow_congestion -verbose
+export OR_SEED = 7
+
+# Fill without decap cells, which break rule M1.b of the kit's deck
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Stage inputs
 # The flow knows only some of its hook scripts as inputs, so the rest are
@@ -64,3 +93,6 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
   $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_enable.tcl $(LAYER_PARASITICS_FILE) \
+  $(FLOW_DIR)/port_buffers.tcl $(wildcard $(ROOT_DIR)/constraints/*.sdc)
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/macro_antennas.tcl

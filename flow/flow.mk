@@ -1,6 +1,7 @@
-# Layout of cac from the synthesized netlist through global placement
+# Layout of cac from the synthesized netlist to the streamed layout
 #
-#   make -f flow/flow.mk floorplan | place | timing | congestion | repair | clean
+#   make -f flow/flow.mk floorplan | place | cts | global_route | route | finish | eco | final
+#   make -f flow/flow.mk timing | congestion | repair | clean
 
 ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
 include $(ROOT)/tools/tools.mk
@@ -23,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place timing congestion repair clean
+.PHONY: floorplan place cts global_route route finish eco final timing congestion repair clean
 .DELETE_ON_ERROR:
 
 # Synthesis results
@@ -47,6 +48,51 @@ floorplan: $(RESULTS)/1_synth.odb
 place: floorplan
 	$(ORFS) place
 	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk $(OUT)/placed.def $(OUT)/placed.v $(OUT)/placed.png
+
+cts: place
+	$(ORFS) cts
+
+global_route: cts
+	$(ORFS) grt
+
+route: global_route
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+eco: finish
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk $(OUT)/final.def $(OUT)/final.gds $(OUT)/final.png
+
+final: eco
+
+# ECO on the finished design; it writes 7_eco.odb and 7_eco.v beside the DEF.
+$(RESULTS)/7_eco.def: $(RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+
+# The stream is written beside the DEF, because the flow's layer file finds
+# its LEF files from the DEF's folder, and without them the vias are lost.
+ORFS_VALUE = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+
+$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
+	KLAYOUT_CMD=klayout GDS_ALLOW_EMPTY='$(call ORFS_VALUE,GDS_ALLOW_EMPTY)' \
+	$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=cac -rd in_def=$< \
+	    -rd in_files="$(call ORFS_VALUE,GDSOAS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(WORK_HOME)/objects/ihp-sg13g2/cac/base/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(WORK_HOME)/logs/ihp-sg13g2/cac/base/7_eco_stream.log 2>&1
+
+# Layout for sign-off, and a picture of it
+$(OUT)/final.def: $(RESULTS)/7_eco.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(OUT)/final.gds: $(RESULTS)/7_eco.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(OUT)/final.png: $(OUT)/final.def $(ROOT)/flow/image.tcl
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 DEF_FILE=$< IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash $(ROOT)/flow/image.tcl
 
 # Placed design for sign-off and equivalence, and a picture of it
 $(OUT)/placed.def: $(RESULTS)/3_place.odb

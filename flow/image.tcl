@@ -1,4 +1,4 @@
-# Picture of the placed design, supply nets hidden
+# Picture of a layout from its DEF, supply nets hidden
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef

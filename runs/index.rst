@@ -38,3 +38,53 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      -
      - 563,772
      - :doc:`place-01-floorplan`
+   * - cts-01
+     - on d2eaef7
+     - clock tree and its repair
+     - +0.65
+     - 0.00
+     - +0.10
+     -
+     -
+     - 579,692
+     - :doc:`cts-01-tree`
+   * - route-01
+     - on d2eaef7
+     - routed, ECO, GDS; sign-off slack -0.136
+     - +0.07
+     - 0.00
+     - +0.10
+     - 21 tracks
+     - 0
+     - 592,719
+     - :doc:`route-01-capacity`
+   * - route-02
+     - on d2eaef7
+     - routed, ECO, GDS; sign-off slack -0.227
+     - +0.20
+     - 0.00
+     - +0.10
+     - 22 tracks
+     - 0
+     - 591,652
+     - :doc:`route-03-corners`
+   * - route-03
+     - on d2eaef7
+     - routed, ECO, GDS; sign-off slack +0.250
+     - +0.17
+     - 0.00
+     - +0.11
+     - 22 tracks
+     - 0
+     - 600,010
+     - :doc:`route-03-corners`
+   * - route-04
+     - on d2eaef7
+     - route-03's flow from placement; full sign-off
+     - +0.30
+     - 0.00
+     - +0.09
+     - 52 tracks
+     - 0
+     - 596,531
+     - :doc:`route-03-corners`

@@ -1,0 +1,31 @@
+# Timing repair on the built clock tree
+# The SDC is sourced once more now that the tree exists, so that the port
+# delays count from the registers' mean clock arrival. It can be sourced
+# only this once, because a delay that has a reference pin is not replaced.
+
+set ::clock_tree_built 1
+source $::env(CAC_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Tree as built
+set report_dir $::env(REPORTS_DIR)
+report_clock_skew -setup > $report_dir/4_clock_skew.rpt
+report_clock_skew -hold >> $report_dir/4_clock_skew.rpt
+report_clock_latency -include_internal_latency > $report_dir/4_clock_latency.rpt
+report_checks -path_delay max -group_path_count 2 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

@@ -1,0 +1,136 @@
+# Timing and electrical ECO on the routed and filled design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics by corner
+# The repairs time the extracted wires of the finish stage. Extraction
+# gives the kit's nominal values, and sign-off times the slow corner at
+# 1.12 times their capacitance and the fast corner at 0.88 times. Every
+# capacitance and resistance of the file is scaled for each corner, as in
+# rc_corners.tcl.
+proc scale_spef {source target scale} {
+    set input [open $source]
+    set output [open $target w]
+    set section ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^(\*\S+)} $line -> section]} {
+            if {$section eq "*D_NET" && [regexp {^(\S+\s+\S+\s+)(\S+)(.*)$} $line -> head value tail]} {
+                set line $head[expr {$value * $scale}]$tail
+            }
+        } elseif {$section in {*CAP *RES} && [regexp {^(\S+\s.*\s)(\S+)\s*$} $line -> head value]} {
+            set line $head[expr {$value * $scale}]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+
+proc read_corner_parasitics {spef} {
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled [file rootname $spef]_$corner.spef
+        scale_spef $spef $scaled $scale
+        read_spef -corner $corner $scaled
+    }
+}
+
+read_corner_parasitics $::env(RESULTS_DIR)/6_final.spef
+
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/7_eco.rpt
+
+proc report_state {title file} {
+    set channel [open $file a]
+    puts $channel "== $title"
+    close $channel
+    report_worst_slack -max >> $file
+    report_tns >> $file
+    report_worst_slack -min >> $file
+    report_tns -min >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+file delete $report
+report_state "routed" $report
+
+# Net signatures
+# A net's pins and the places of their instances; a net whose signature
+# changes in the repair is routed again.
+proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Repair
+# Fill goes first, so that new and resized cells find room, and comes back
+# after routing. Hold is repaired only below 50 ps here, against the flow's
+# 100 ps before routing: with that margin a trial ECO padded 73 ends that
+# met hold already, with 1,327 buffers.
+set hold_margin 0.05
+remove_fillers
+set before [net_signatures $block]
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+
+set touched 0
+dict for {name pins} [net_signatures $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr touched
+}
+puts "ECO: $touched nets changed and are routed again"
+global_route -end_incremental
+
+# Routing
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Results
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches. As in the finish stage, the DEF leaves out the routing
+# obstructions.
+write_db $::env(RESULTS_DIR)/7_eco.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/7_eco.def
+write_verilog -remove_cells [find_physical_only_masters] $::env(RESULTS_DIR)/7_eco.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco.spef
+read_corner_parasitics $::env(RESULTS_DIR)/7_eco.spef
+report_state "after the ECO" $report
+report_clock_skew >> $report
+report_clock_latency >> $report
+report_design_area >> $report
+puts "ECO report: $report"
