@@ -8,7 +8,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/cac.toml
 PLACED_DEF := build/flow/cac/placed.def
 
-.PHONY: ci bench place early check-floorplan equivalence-placed ci-own-checks clean
+.PHONY: ci bench place layout signoff early check-floorplan equivalence-placed ci-own-checks clean
 
 # Function checks: lock, design, bench, mutants and coverage
 bench:
@@ -17,6 +17,18 @@ bench:
 # Layout through global placement
 place: synth
 	$(MAKE) --no-print-directory -f flow/flow.mk place
+
+# Layout to GDS, with the ECO stage
+layout: synth
+	$(MAKE) --no-print-directory -f flow/flow.mk final NUM_CORES=8
+
+# The whole sign-off from a clean checkout: layout, the sign-off command and the own checks.
+# The power sources follow the routed straps, so the committed copy must still match them.
+signoff: layout check-floorplan
+	python3 scripts/power_sources.py --def build/flow/cac/final.def --out build/power_sources.toml
+	diff -q signoff/power_sources.toml build/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks
 
 # Constraints and taps on the placed design
 early: place

@@ -49,7 +49,12 @@ Power
 -----
 
 The block's grid uses Metal1 rails, Metal5 and TopMetal1. TopMetal2 belongs to the chip
-and the block draws nothing on it. We assume that the chip's TopMetal2 straps cross the
-block's TopMetal1 straps and feed them through vias at the crossings. The static IR
-drop is checked against those crossings as the sources, so the 3% budget holds only
-if the chip's straps lie where these notes say once the floorplan is frozen.
+and the block draws nothing on it. The TopMetal1 straps run north to south, 1.64 um
+wide at a pitch of 30.24 um, alternating VDD and VSS. We assume that the chip's
+TopMetal2 straps run east to west across the block, one VDD and one VSS strap in every
+150 um, the first VDD strap 75 um above the die's south edge and each VSS strap 75 um
+above a VDD strap, and that they feed our straps through vias where they cross. The
+static IR drop is checked with those crossings as the only sources
+(``signoff/power_sources.toml``, written by ``scripts/power_sources.py``), so the 3%
+budget holds only if the chip's straps lie at least that densely. The budget is the
+block's alone. The chip's own drop down to its TopMetal2 comes on top of it.

@@ -62,7 +62,7 @@ finish: route
 	$(ORFS) finish
 
 eco: finish
-	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk $(OUT)/final.def $(OUT)/final.gds $(OUT)/final.png
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk $(OUT)/final.def $(OUT)/final.v $(OUT)/final.gds $(OUT)/final.png
 
 final: eco
 
@@ -85,6 +85,10 @@ $(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
 $(OUT)/final.def: $(RESULTS)/7_eco.def
 	mkdir -p $(@D)
 	cp $< $@
+
+$(OUT)/final.v: $(RESULTS)/7_eco.def
+	mkdir -p $(@D)
+	cp $(RESULTS)/7_eco.v $@
 
 $(OUT)/final.gds: $(RESULTS)/7_eco.gds
 	mkdir -p $(@D)

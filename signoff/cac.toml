@@ -1,5 +1,5 @@
 # Base revision of cac
-include = "signoff/cac.limits.toml"
+include = ["signoff/cac.limits.toml", "signoff/power_sources.toml"]
 name = "cac"
 design = "design.json"
 
