@@ -88,3 +88,13 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      - 0
      - 596,531
      - :doc:`route-03-corners`
+   * - signoff-01
+     - layout of route-04
+     - whole sign-off: FAIL on structure, crossings, record
+     - +0.328
+     - 0.00
+     - +0.054
+     - 52 tracks
+     - 0
+     - 596,531
+     - :doc:`signoff-01-first-full`
