@@ -413,3 +413,5 @@ Each reset must stay asserted for at least 24 ``clk_pix`` cycles and 10 ``clk_re
 cycles (200 ns at the nominal clocks), with both clocks running. That covers the other
 domain's synchronizers and the return of both handshakes to idle. A register access may
 start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises and completes normally.
+The block first samples ``reg_req`` at the third ``clk_reg`` edge after ``rst_reg_n``
+rises, because the release passes the reset synchronizer first.

@@ -275,6 +275,7 @@ module cac_tb;
   localparam real FLAG_DELAY = 40 * REG_PERIOD;
   // the commit crossing is 2 to 4 clk_pix cycles after the clk_reg edge, with margin
   localparam real COMMIT_MARGIN = 200.0;
+  localparam int RESET_RELEASE_EDGES = 2;
 
   localparam bit [7:0] ADDR_ID = 8'h00;
   localparam bit [7:0] ADDR_CONTROL = 8'h04;
@@ -446,7 +447,7 @@ module cac_tb;
     forever begin
       #10000;
       if ($realtime > watchdog_limit) begin
-        fail($sformatf("watchdog at %0t ns in test %s", $realtime, test_name));
+        fail($sformatf("watchdog at %0.0f ns in test %s", $realtime, test_name));
         $display("BENCH FAIL watchdog");
         $finish;
       end
@@ -626,6 +627,7 @@ module cac_tb;
 
   bit          reg_busy;
   bit          reg_check;
+  int          reg_release_edge;   // first clk_reg edge after rst_reg_n rose
   realtime     reg_free_time;
   realtime     last_access_time;
 
@@ -640,17 +642,15 @@ module cac_tb;
   bit [31:0] call_data;
   bit [31:0] call_read_data;
   int        call_hold;
-  bit        call_strict;
   int        reg_calls;
   int        reg_returns;
 
   task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] data,
-                            output bit [31:0] read_data, input int hold = 0, input bit strict = 1);
+                            output bit [31:0] read_data, input int hold = 0);
     call_write = write;
     call_address = address;
     call_data = data;
     call_hold = hold;
-    call_strict = strict;
     reg_calls++;
     wait (reg_returns == reg_calls);
     read_data = call_read_data;
@@ -661,16 +661,19 @@ module cac_tb;
     reg_returns = 0;
     forever begin
       wait (reg_calls != reg_returns);
-      reg_access_body(call_write, call_address, call_data, call_read_data, call_hold, call_strict);
+      reg_access_body(call_write, call_address, call_data, call_read_data, call_hold);
       reg_returns++;
     end
   end
 
   // Four-phase access. It starts at once when called at the clk_reg falling edge where the
-  // previous access saw reg_ack low, so that two accesses can run back to back.
+  // previous access saw reg_ack low, so that two accesses can run back to back. Right after
+  // rst_reg_n the register domain is still held by its reset synchronizer, so reg_req is
+  // first sampled at the second edge after the first one that sees rst_reg_n high.
   task automatic reg_access_body(input bit write, input bit [7:0] address, input bit [31:0] data,
-                                 output bit [31:0] read_data, input int hold, input bit strict);
+                                 output bit [31:0] read_data, input int hold);
     int   sample_edge;
+    int   ack_edge;
     int   drop_edge;
     int   guard;
     logic [31:0] held;
@@ -681,13 +684,17 @@ module cac_tb;
     reg_req = 1'b1;
     reg_busy = 1;
     sample_edge = reg_edge + 1;
+    if (sample_edge < reg_release_edge + RESET_RELEASE_EDGES) sample_edge = reg_release_edge + RESET_RELEASE_EDGES;
+    ack_edge = sample_edge + 1;
     guard = 0;
     do begin
       @(negedge clk_reg);
-      if (strict && reg_edge == sample_edge && reg_ack !== 1'b0)
-        fail($sformatf("reg_ack rose at the edge that samples reg_req (addr %h)", address));
-      if (strict && reg_edge == sample_edge + 1 && reg_ack !== 1'b1)
-        fail($sformatf("reg_ack %b not high at the edge after the one that samples reg_req (addr %h)", reg_ack, address));
+      if (reg_edge < ack_edge && reg_ack !== 1'b0)
+        fail($sformatf("reg_ack %b at edge %0d, before the edge after the one that samples reg_req (%0d, addr %h)",
+                       reg_ack, reg_edge, sample_edge, address));
+      if (reg_edge == ack_edge && reg_ack !== 1'b1)
+        fail($sformatf("reg_ack %b not high at the edge after the one that samples reg_req (%0d, addr %h)",
+                       reg_ack, sample_edge, address));
       guard++;
       if (guard > 60) begin
         fail($sformatf("no reg_ack for access to %h", address));
@@ -713,9 +720,9 @@ module cac_tb;
     guard = 0;
     do begin
       @(negedge clk_reg);
-      if (strict && reg_edge == drop_edge && reg_ack !== 1'b1)
+      if (reg_edge == drop_edge && reg_ack !== 1'b1)
         fail($sformatf("reg_ack fell at the edge that samples reg_req low (addr %h)", address));
-      if (strict && reg_edge == drop_edge + 1 && reg_ack !== 1'b0)
+      if (reg_edge == drop_edge + 1 && reg_ack !== 1'b0)
         fail($sformatf("reg_ack %b still high at the edge after the one that samples reg_req low (addr %h)", reg_ack, address));
       if (!write && reg_ack === 1'b1 && reg_rdata !== held)
         fail($sformatf("reg_rdata changed while reg_ack high (addr %h)", address));
@@ -1188,11 +1195,16 @@ module cac_tb;
     count_previous_known = 1;
   endtask
 
-  realtime reg_release_time;
+  // The release is kept half a nanosecond or more away from a clk_reg edge, so that the
+  // first edge to see rst_reg_n high is known in every simulator.
+  task automatic release_register_reset();
+    while ($realtime - reg_edge_time < 0.5 || reg_edge_time + REG_PERIOD - $realtime < 0.5) #0.25;
+    rst_reg_n = 1'b1;
+    reg_release_edge = reg_edge + 1;
+  endtask
 
   task automatic register_reset_release();
-    rst_reg_n = 1'b1;
-    reg_release_time = $realtime;
+    release_register_reset();
     // events that came during the reset arrive after it
     for (int b = 16; b < 24; b++)
       for (int i = 0; i < flag_event[b].size(); i++)
@@ -1247,6 +1259,7 @@ module cac_tb;
     checked_edge = 0;
     reg_busy = 0;
     reg_check = 0;
+    reg_release_edge = 0;
     pix_check = 0;
     reg_free_time = -1;
     last_data_known = 0;
@@ -1286,7 +1299,7 @@ module cac_tb;
     reg_check = 1;
     hold_reset(30, 12);
     rst_pix_n = 1'b1;
-    rst_reg_n = 1'b1;
+    release_register_reset();
     wait_reg(2);
   endtask
 
@@ -1301,7 +1314,7 @@ module cac_tb;
       if (group_presence[g] == PRESENCE_MUST && group_seen[g] != group_total[g])
         fail($sformatf("%s: %0d of %0d output pixels seen", group_name[g], group_seen[g], group_total[g]));
     if (frames_honoured == 0 && test_name != "regs") fail("no frame was checked");
-    $display("frames %0d, output pixels %0d, clk_pix cycles %0d, %0t ns", frames_honoured, pixels_seen, pix_edge, $realtime);
+    $display("frames %0d, output pixels %0d, clk_pix cycles %0d, %0.0f ns", frames_honoured, pixels_seen, pix_edge, $realtime);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
     $finish;
@@ -1746,6 +1759,32 @@ module cac_tb;
     recovery_frame(name);
   endtask
 
+  // A lone start of frame in the drain must not lengthen it, so the next frame is still
+  // honoured at the first edge allowed.
+  task automatic lone_start_in_drain(string name, int lead);
+    frame_job first;
+    frame_job second;
+    beat_t b;
+    int group;
+    int early;
+    natural_job_into({name, ", first"}, active_set.line_width, active_set.frame_height, first);
+    natural_job_into({name, ", second"}, active_set.line_width, active_set.frame_height, second);
+    frame_with(active_set, first, group, 0, 0);
+    early = busy_until - lead;
+    b.edge_index = early;
+    b.sof = 1;
+    b.eol = 0;
+    b.data = 30'(rng.next());
+    put_beat(early, b);
+    note_event(FLAG_SOF_EARLY, pix_time(early));
+    last_start = busy_until;
+    run_frame(second, last_start, group);
+    wait_group_done(group);
+    expect_flag(FLAG_SOF_EARLY, pix_time(early), name);
+    wait_reg(45);
+    check_status({name, ", no second event"});
+  endtask
+
   // Errors
 
   task automatic test_errors();
@@ -1800,6 +1839,7 @@ module cac_tb;
     natural_job_into("", 20, 8, job);
     early_pair("SOF_EARLY in a virtual line", job.virtual_start(0) + 3, 8);
     early_pair("SOF_EARLY in the drain", job.honour_edge() - 5, 8);
+    lone_start_in_drain("lone SOF_EARLY in the drain", 10);
     early_pair("a frame with too few lines", -7, 7);
 
     // with ENABLE at 0 no frame is in progress, so nothing is processed or flagged
@@ -1837,6 +1877,37 @@ module cac_tb;
     wait_quiet();
     wait_reg(45);
     check_status("after the error frames");
+  endtask
+
+  // rst_reg_n at a phase of an access: 0 before reg_req is sampled, 1 after it, 2 with reg_ack
+  // high, 3 after reg_req low is sampled. The requester is reset with the port and drops reg_req.
+  task automatic reset_in_access(int phase, bit write);
+    int guard = 0;
+    if ($realtime != reg_free_time) @(negedge clk_reg);
+    reg_write = write;
+    reg_addr = write ? ADDR_GAIN_B : ADDR_VOTE_MARGIN;
+    reg_wdata = 32'(rng.range(0, 255));
+    reg_req = 1'b1;
+    reg_busy = 1;
+    if (phase > 0) wait_reg(1);
+    while (phase >= 2 && reg_ack !== 1'b1 && guard < 10) begin
+      wait_reg(1);
+      guard++;
+    end
+    if (phase >= 2 && reg_ack !== 1'b1) fail($sformatf("no reg_ack before rst_reg_n (phase %0d)", phase));
+    if (phase == 3) begin
+      reg_req = 1'b0;
+      wait_reg(1);
+    end
+    #(rng.range(1, 900) / 100.0);
+    register_reset_assert();
+    reg_req = 1'b0;
+    #0.1;
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b right after rst_reg_n asserted (phase %0d)", reg_ack, phase));
+    reg_busy = 0;
+    hold_reset(24, 10);
+    register_reset_release();
+    reg_free_time = -1;
   endtask
 
   // Registers
@@ -1979,6 +2050,21 @@ module cac_tb;
     run_frame(lone_start(30'h1234567), pix_edge + 20, group);
     wait_pix(30);
     wait_commit_idle("adoption of a disabled set");
+
+    // rst_reg_n in an access; the next access starts in the first to the fourth cycle after it
+    for (int phase = 0; phase < 4; phase++) begin
+      reset_in_access(phase, phase % 2 == 0);
+      wait_reg(phase);
+      if (phase == 2) check_all_registers("after rst_reg_n in an access");
+      else reg_expect(ADDR_GAIN_B, 64, $sformatf("first access after rst_reg_n in phase %0d", phase));
+    end
+    // a commit carried out twice would be refused the second time
+    reset_in_access(2, 1);
+    commit_write(0, 0);
+    check_status("commit as the first access after rst_reg_n");
+    run_frame(lone_start(30'h2345678), pix_edge + 20, group);
+    wait_pix(30);
+    wait_commit_idle("adoption after rst_reg_n");
     natural_job_into("enabled by a waiting set", 16, 8, job);
     frame_with(sized(16, 8), job, group);
     wait_quiet();
@@ -2057,7 +2143,7 @@ module cac_tb;
     loose_delay();
     register_reset(10 + seed % 2);
     reg_free_time = -1;
-    reg_access(0, ADDR_LINE_WIDTH, 0, data, 0, 0);
+    reg_access(0, ADDR_LINE_WIDTH, 0, data);
     if (data != 1920) fail($sformatf("first read after rst_reg_n: LINE_WIDTH %0d", data));
     check_all_registers("after rst_reg_n");
     small_frame("after rst_reg_n, old set", group);
@@ -2082,7 +2168,7 @@ module cac_tb;
     loose_delay();
     both_resets();
     reg_free_time = -1;
-    reg_access(0, ADDR_STATUS, 0, data, 0, 0);
+    reg_access(0, ADDR_STATUS, 0, data);
     if (data != 0) fail($sformatf("first read after both resets: STATUS %h", data));
     natural_job_into("before the first commit", 16, 8, job);
     cut_line(job, 2, 3);
@@ -2140,7 +2226,7 @@ module cac_tb;
       end else begin
         register_reset(10);
         reg_free_time = -1;
-        reg_access(0, ADDR_CONTROL, 0, data, 0, 0);
+        reg_access(0, ADDR_CONTROL, 0, data);
         if (data != 0) fail($sformatf("first read after rst_reg_n: CONTROL %h", data));
         check_status("right after rst_reg_n");
       end
