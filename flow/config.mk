@@ -31,6 +31,9 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # The die and core are sized by floorplan.tcl from the netlist, so no
 # CORE_UTILIZATION or DIE_AREA is set here.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+# Core width and height frozen at RTL freeze: 50% utilization of the base
+# revision's scan netlist at an aspect ratio of 1.6.
+export FROZEN_CORE_SIZE = 1893.12 1183.14
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

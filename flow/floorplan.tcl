@@ -45,6 +45,13 @@ set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
 
+# Frozen outline
+# From RTL freeze on, the core keeps the size that the base netlist gave, so that
+# the final revision fills the same outline.
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+    lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+}
+
 # Die
 # The margins are whole tracks in x and whole rows in y, which keeps the
 # core on both grids.
