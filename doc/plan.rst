@@ -13,6 +13,16 @@ The block is one flat level, ``cac``, built in two revisions from this repositor
 ``base``, and ``final``, which adds fringe desaturation. Ports and registers are in the
 interface document (Adelboden-CAC interface).
 
+RTL freeze
+----------
+
+The base RTL is frozen. ``LATENCY`` is 19 cycles and ``WINDOW_WIDTH`` is 3, for both
+revisions. The outline is frozen with them: a die of 1913.28 by 1205.82 um around a core
+of 1893.12 by 1183.14 um, which the base revision's scan netlist fills to 49.8% outside
+the macros at an aspect ratio of 1.6. The RTL last changed in commit f9b5ba9. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
 Data flow
 ---------
 

@@ -98,3 +98,13 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      - 0
      - 596,531
      - :doc:`signoff-01-first-full`
+   * - signoff-02
+     - caa4f8b
+     - clean rebuild to GDS; SIGNOFF PASS
+     - +0.205
+     - 0.00
+     - +0.060
+     - 34 tracks
+     - 0
+     - 605,344
+     - :doc:`signoff-02-base`
