@@ -8,7 +8,7 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/cac.toml
 PLACED_DEF := build/flow/cac/placed.def
 
-.PHONY: ci bench place layout signoff early check-floorplan equivalence-placed ci-own-checks clean
+.PHONY: ci bench place layout handoff signoff early check-floorplan equivalence-placed ci-own-checks clean
 
 # Function checks: lock, design, bench, mutants and coverage
 bench:
@@ -21,6 +21,10 @@ place: synth
 # Layout to GDS, with the ECO stage
 layout: synth
 	$(MAKE) --no-print-directory -f flow/flow.mk final NUM_CORES=8
+
+# Views for the chip's integration, read back and checked
+handoff: layout
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check
 
 # The whole sign-off from a clean checkout: layout, the sign-off command and the own checks.
 # The power sources follow the routed straps, so the committed copy must still match them.
