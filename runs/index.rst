@@ -108,3 +108,13 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      - 0
      - 605,344
      - :doc:`signoff-02-base`
+   * - signoff-03
+     - 651575c
+     - clean rebuild to GDS and hand-off views; SIGNOFF PASS
+     - +0.205
+     - 0.00
+     - +0.060
+     - 34 tracks
+     - 0
+     - 605,344
+     - :doc:`signoff-03-handoff`
