@@ -1,5 +1,5 @@
 # Paths between the two asynchronous clocks, and from the asynchronous reset
-# inputs. Each keeps a bound on its delay (at most 8.5 ns, the locked
+# inputs. Each keeps a bound on its delay (at most 8.5 ns, the specification's
 # max_delay_ns) counted without clock latency, and loses only its hold check.
 # Crossings in the RTL: the request and acknowledge synchronizers (cac_sync)
 # of the settings handshake and of the status handshake, and the held settings
