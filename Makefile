@@ -40,6 +40,7 @@ early: place
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
+	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
 
 # Equivalence of the placed netlist with the RTL
