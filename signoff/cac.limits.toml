@@ -69,6 +69,16 @@ load_ff = 10.0
 figure = "bench_pixels_per_clock"
 min = 1.0
 
+# Frozen at RTL freeze: 19 cycles after the window's last pixel (at most 22
+# allowed), the count that the ISP's bypass and metadata paths are matched to
 [[goal]]
 figure = "bench_latency_cycles"
-max = 22
+min = 19
+max = 19
+
+# Frozen at RTL freeze: the outline that 50% utilization gave the base netlist,
+# die 1913.28 x 1205.82 um, kept by the final revision
+[[goal]]
+figure = "die_area_um2"
+min = 2307000
+max = 2307150
