@@ -292,20 +292,32 @@ is ignored, and both are acknowledged.
      - added to the window sum before the reciprocal
    * - 0x2C
      - ``DESAT_THRESHOLD``
-     -
-     -
-     -
-     - final revision only; reserved in the base
+     - [11:0]
+     - RW
+     - 0
+     - final revision: desaturate an edge pixel whose confidence is below this value;
+       0 never desaturates
    * - 0x30
      - ``DESAT_GAIN``
-     -
-     -
-     -
-     - final revision only; reserved in the base
+     - [7:0]
+     - RW
+     - 128
+     - final revision: part of R - G and B - G removed, unsigned, 8 fraction bits
+       (128 removes one half)
 
 Every register except ``ID`` and ``STATUS`` is one field of the setting set. Writing it
 changes only the register domain's copy. The pixel domain works with an active set,
 which changes only through a commit.
+
+``DESAT_THRESHOLD`` and ``DESAT_GAIN`` exist in the final revision only. The base
+treats 0x2C and 0x30 as reserved addresses, so they read 0 and ignore writes there, and
+``ID`` tells the two apart (revision 1 or 2 in [7:4], so the final reads 0x43414323).
+In the final revision both belong to the setting set like every other setting: a write
+changes the register domain's copy, reads return it, and the pixel domain uses the new
+value from the first start of frame that it honours after a commit. A commit in the
+middle of a frame therefore leaves the rest of that frame on the old values, and a
+commit that is refused leaves both registers' pending values in place for the next
+commit. The arithmetic is in the specification (section Fringe desaturation).
 
 Register handshake
 ------------------

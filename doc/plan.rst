@@ -154,12 +154,57 @@ output frame is the input frame delayed by the same number of cycles.
 Fringe desaturation (final revision)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Not built in the base. The final revision pulls R - G and B - G toward zero by
-``DESAT_GAIN`` on edges where the confidence is below ``DESAT_THRESHOLD``. Only
-``BYPASS`` exempts a pixel from it. A choice of none does not, because a low-confidence
-edge is exactly where fringes remain. An edge test on the window's activity keeps flat
-coloured areas unchanged. The arithmetic sits in the three carry stages (15 to 17), so
-the latency does not move.
+The final revision adds one unit, ``cac_desat``, in the three stages that the base uses
+only to carry the pixel (15 to 17). Where the vote could not make up its mind at an
+edge, a coloured fringe is likely to remain after the transfer filter. There we pull the
+colour differences R - G and B - G of the corrected pixel toward zero by
+``DESAT_GAIN``, and leave G as it is.
+
+Three figures travel with each pixel from the vote to stage 15:
+
+* The confidence, the lead of the vote (section Vote) limited to 4095, so 12 bits. It
+  is the lead of the candidate that the registered previous choice selects, whether
+  or not that lead reaches the margin. At column 0 it is 0.
+* The edge flag, set when the largest of the three normalized scores N(R), N(G), N(B)
+  is at least 32. A flat area of any colour has N near 0 in every channel, so it is
+  never taken for an edge. At an ordinary edge N lies between about 50 and 1000 (a
+  step from 100 to 500 across one column of a 5 x 3 window gives N of about 93).
+* The bypass flag, ``BYPASS`` of the active set.
+
+A pixel is desaturated when::
+
+    desat = edge and not bypass and (confidence < DESAT_THRESHOLD)
+
+Only ``BYPASS`` exempts a pixel. A choice of none does not, because a low-confidence
+edge is exactly where the vote keeps none and the fringe stays. Such a pixel leaves the
+transfer filter as its centre value and is then desaturated like any other. A
+``DESAT_THRESHOLD`` of 0 never desaturates, since the confidence is never negative.
+
+With k = ``DESAT_GAIN`` (8 bits, unsigned, 8 fraction bits) and the corrected pixel
+(R, G, B) from stage 14::
+
+    dR    = R - G                                      (signed, 11 bits)
+    dB    = B - G
+    R_out = R - ((k * dR + 128) >>> 8)                 (k * dR signed, 19 bits)
+    B_out = B - ((k * dB + 128) >>> 8)
+    G_out = G
+
+The shift is arithmetic, so the term is k d / 256 rounded half up. For every k from 0
+to 255 the term lies between 0 and d inclusive, so R_out lies between G and R and needs
+no clipping. A gain of 0 changes nothing, and the largest gain, 255, leaves about 1/256
+of the difference. For example R = 600, G = 500, B = 450 with k = 128 gives dR = 100,
+dB = -50, and leaves as R = 550, G = 500, B = 475. A pixel that is not desaturated
+leaves exactly as stage 14 gave it.
+
+Output pixels whose window holds generated pixels (the right edge and the two virtual
+lines) are desaturated by the same rule, from the scores of their own window.
+
+The work is split over the carry stages: stage 15 forms dR, dB and the desat decision,
+stage 16 the two products, and stage 17 the rounding and the subtractions. Stages 18 and
+19 stay as in the base, so ``LATENCY`` is 19 in both revisions. In the vote, each of the
+four candidates of stage 9 also forms its lead and the limit to 4095, and stage 10
+selects the lead with the choice. Confidence, edge and bypass flags are carried from
+stage 10 to stage 14 beside the transfer arithmetic.
 
 Frame timing
 ------------
@@ -262,7 +307,8 @@ Stage n holds the work on a pixel n - 1 cycles after the edge that sampled it.
    * - 6 to 8
      - leading one, reciprocal table and the normalization multiply in two stages
    * - 9
-     - four vote candidates, one for each possible previous choice
+     - four vote candidates, one for each possible previous choice (in the final
+       revision with each candidate's lead, and the edge flag)
    * - 10
      - vote select on the registered choice
    * - 11
@@ -272,7 +318,8 @@ Stage n holds the work on a pixel n - 1 cycles after the edge that sampled it.
    * - 14
      - add low-pass, clip, steer to channel positions, bypass
    * - 15 to 17
-     - carried unchanged in the base (desaturation in the final revision)
+     - carried unchanged in the base. Final revision: colour differences and the
+       desaturation decision (15), products (16), rounding and subtraction (17)
    * - 18, 19
      - transport to the east edge and output register
 
@@ -361,7 +408,9 @@ Clock gates idle the datapath stages whose input stage holds no pixel, real or v
 so the pipeline stops during blanking once drained. Line-buffer reads and generated
 pixels open the gates they need. The valid and pass flags and the output stages are
 never gated. In bypass the sharpness, vote and transfer arithmetic stay gated, while the
-line buffer, the window and the centre-pixel delay run.
+line buffer, the window and the centre-pixel delay run. In the final revision the
+desaturation products are gated with the other arithmetic in bypass, and the pixel and
+its flags keep moving through stages 15 to 17.
 
 Every flop is a scan flop. Eight chains never mix clocks: chains 0 to 6 in ``clk_pix``,
 chain 7 in ``clk_reg``. In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every clock
@@ -375,7 +424,10 @@ Floorplan
 The outline is 1.6 times as wide as it is tall. Utilization is the standard-cell area of
 the scan-inserted base netlist over the core area less the macros' area, and it is 50%.
 The eight SRAMs are 784.48 um by 191.34 um, 1.20 mm2 together. The core is sized from
-the first synthesis so that the cells fill half of what the macros leave.
+the first synthesis so that the cells fill half of what the macros leave. The final
+revision keeps that outline, the pin positions and the macro placement exactly, and its
+standard cells may be placed anew. Its scan-inserted netlist is expected to fill about
+54% of the same area, and the floorplan check holds it to 52% to 56%.
 
 The SRAMs keep orientations R0 and MX so that Metal5 straps cross their Metal4 supply
 pins. They stand in two columns of four in the west part of the core, with a corridor of
