@@ -1,6 +1,8 @@
 # Tool commands for the block cac, included by the project's Makefile.
 # Targets: synth, equivalence (also eqcheck).
 
+include $(dir $(lastword $(MAKEFILE_LIST)))../revision.mk
+
 TOP := cac
 THREADS ?= 4
 
@@ -13,21 +15,19 @@ SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 CELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
-# The RTL, in the order of design.json's "files"; until that exists, rtl/*.sv.
-RTL_FILES := $(shell if [ -f design.json ]; then \
-    python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
-    else ls rtl/*.sv 2>/dev/null; fi)
+# The revision's RTL, in the order of its design.json's "files"
+RTL_FILES := $(shell [ -f $(DESIGN_JSON) ] && \
+    python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 FLOW_SDC := constraints/flow.sdc
 SIGNOFF_SDCS := constraints/func.sdc constraints/shift.sdc
 SDC_PARTS := $(wildcard constraints/*.sdc)
 
-SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 WINDOW_WIDTH ?=
 
-EQ_DIR := build/eq
+EQ_DIR := build/eq/$(BUILD_NAME)
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= $(if $(filter $(SYNTH_NETLIST),$(EQ_NETLIST)),synth,$(basename $(notdir $(EQ_NETLIST))))
 EQ_WALL_S ?= 3600
