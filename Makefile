@@ -1,18 +1,40 @@
-# Adelboden-CAC: build, checks and sign-off of the block cac
+# Adelboden-CAC: build, checks and sign-off of the block cac, both revisions
+#
+# The targets below act on one revision, REVISION=base (the default) or final.
+# ci, signoff and handoff build and check both.
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include tools/tools.mk
 include scripts/checks.mk
 
-SIGNOFF_CONFIG := signoff/cac.toml
-PLACED_DEF := build/flow/cac/placed.def
+SIGNOFF_CONFIG := signoff/$(BUILD_NAME).toml
+PLACED_DEF := $(LAYOUT_DIR)/placed.def
+FINAL_PATCH := eco/final.patch
+
+# Floorplan target of each revision's scan netlist, in percent of the core
+# outside the macros
+UTILIZATION_base := 50
+UTILIZATION_final := 54
 
 .PHONY: ci bench place layout handoff signoff early check-floorplan equivalence-placed ci-own-checks clean
+.PHONY: final-source ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
+.PHONY: handoff-revision
+
+# Final revision's sources
+# The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
+# keeps its frozen files and rebuilds exactly.
+final-source: build/final/design.json
+
+build/final/design.json: $(FINAL_PATCH) design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	rm -rf build/final
+	mkdir -p build/final
+	cp -r rtl model tb design.json build/final/
+	patch -p1 -s -d build/final < $(FINAL_PATCH)
 
 # Function checks: lock, design, bench, mutants and coverage
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(BUILD_NAME)_bench -j $(THREADS)
 
 # Layout through global placement
 place: synth
@@ -22,36 +44,65 @@ place: synth
 layout: synth
 	$(MAKE) --no-print-directory -f flow/flow.mk final NUM_CORES=8
 
-# Views for the chip's integration, read back and checked
-handoff: layout
-	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check
-
-# The whole sign-off from a clean checkout: layout, the sign-off command and the own checks.
-# The power sources follow the routed straps, so the committed copy must still match them.
-signoff: layout check-floorplan
-	python3 scripts/power_sources.py --def build/flow/cac/final.def --out build/power_sources.toml
-	diff -q signoff/power_sources.toml build/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory own-checks
-
 # Constraints and taps on the placed design
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(BUILD_NAME)_early -j $(THREADS)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: place
 	python3 scripts/check_floorplan.py --self-test
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
+	    --utilization $(UTILIZATION_$(REVISION))
 
 # Equivalence of the placed netlist with the RTL
 equivalence-placed: place
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/flow/cac/placed.v
-
-ci: bench place early check-floorplan equivalence-placed ci-own-checks
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/placed.v
 
 # Own checks that need no routed layout, and each one's bad input
 ci-own-checks: place
-	$(MAKE) --no-print-directory scan-sim reset-x reset-x-netlist sram-supply own-checks-bad
+	$(MAKE) --no-print-directory scan-sim reset-x reset-x-netlist sram-supply \
+	    $(if $(filter final,$(REVISION)),sram-places) own-checks-bad
+
+ci-revision: bench place early check-floorplan equivalence-placed ci-own-checks
+
+# CI: both revisions to global placement, with their function and own checks.
+# The final revision's SRAM check compares its placement with the base's.
+ci: final-source
+	$(MAKE) --no-print-directory ci-revision REVISION=base
+	$(MAKE) --no-print-directory ci-revision REVISION=final
+
+# Sign-off of one revision on its routed layout. The power sources follow the
+# routed straps, so the committed copy must still match them.
+signoff-revision: layout check-floorplan
+	python3 scripts/power_sources.py --def $(LAYOUT_DIR)/final.def --out build/power_sources_$(BUILD_NAME).toml
+	diff -q signoff/power_sources.toml build/power_sources_$(BUILD_NAME).toml
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(BUILD_NAME) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory own-checks
+
+# The whole sign-off from a clean checkout, both revisions. With make -j 2 the
+# two layouts and then the two sign-off runs go side by side; the final
+# revision's frozen outline and pins are judged against the base's routed layout.
+layout-base:
+	$(MAKE) --no-print-directory layout REVISION=base
+
+layout-final: final-source
+	$(MAKE) --no-print-directory layout REVISION=final
+
+signoff-base: layout-base
+	$(MAKE) --no-print-directory signoff-revision REVISION=base
+
+signoff-final: layout-final layout-base
+	$(MAKE) --no-print-directory signoff-revision REVISION=final
+
+signoff: signoff-base signoff-final
+
+# Views for the chip's integration, read back and checked
+handoff-revision: layout
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check
+
+handoff: final-source
+	$(MAKE) --no-print-directory handoff-revision REVISION=base
+	$(MAKE) --no-print-directory handoff-revision REVISION=final
 
 clean:
-	rm -rf build/synth build/flow build/eq build/signoff
+	rm -rf build/final build/synth build/synth_final build/flow build/eq build/signoff build/checks

@@ -7,13 +7,14 @@ ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 export DESIGN_NAME = cac
 export DESIGN_NICKNAME = cac
 export PLATFORM = ihp-sg13g2
-export FLOW_VARIANT = base
+export FLOW_VARIANT ?= base
 export WORK_HOME ?= $(ROOT_DIR)/build/flow
 
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Netlist and constraints
-# flow.mk hands both to the flow as its synthesis results.
+# flow.mk hands both to the flow as its synthesis results, with the
+# revision as FLOW_VARIANT.
 export SYNTH_NETLIST_FILES ?= $(ROOT_DIR)/build/synth/cac.v
 export SDC_FILE ?= $(ROOT_DIR)/constraints/flow.sdc
 

@@ -2,6 +2,8 @@
 #
 #   make -f flow/flow.mk floorplan | place | cts | global_route | route | finish | eco | final
 #   make -f flow/flow.mk timing | congestion | repair | clean
+#
+# REVISION=final lays out the final revision with the same scripts and settings.
 
 ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
 include $(ROOT)/tools/tools.mk
@@ -10,17 +12,19 @@ include $(ROOT)/tools/tools.mk
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 WORK_HOME ?= $(ROOT)/build/flow
-NETLIST ?= $(ROOT)/build/synth/cac.v
+NETLIST ?= $(ROOT)/$(SYNTH_DIR)/cac.v
 SDC ?= $(ROOT)/constraints/flow.sdc
 CONFIG = $(ROOT)/flow/config.mk
 
-RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cac/base
-OUT = $(WORK_HOME)/cac
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cac/$(REVISION)
+OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/cac/$(REVISION)
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/cac/$(REVISION)
+OUT = $(WORK_HOME)/$(BUILD_NAME)
 
 # The stock flow, with the netlist and SDC copied in as its synthesis results.
 # The -o options keep it from trying to synthesize them again.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
-	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
@@ -78,8 +82,8 @@ $(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
 	KLAYOUT_CMD=klayout GDS_ALLOW_EMPTY='$(call ORFS_VALUE,GDS_ALLOW_EMPTY)' \
 	$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=cac -rd in_def=$< \
 	    -rd in_files="$(call ORFS_VALUE,GDSOAS_FILES)" -rd seal_file="" -rd out_file=$@ \
-	    -rd tech_file=$(WORK_HOME)/objects/ihp-sg13g2/cac/base/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(WORK_HOME)/logs/ihp-sg13g2/cac/base/7_eco_stream.log 2>&1
+	    -rd tech_file=$(OBJECTS)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_eco_stream.log 2>&1
 
 # Layout for sign-off, and a picture of it
 $(OUT)/final.def: $(RESULTS)/7_eco.def

@@ -767,10 +767,13 @@ def main():
     parser.add_argument("--config", default=os.path.join(root, "flow/config.mk"))
     parser.add_argument("--lef", nargs="+", default=[os.path.join(lef_dir, name) for name in
                                                        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", SRAM + ".lef")])
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="target in percent of the core outside the macros")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--write-case", metavar="DEFECT", choices=sorted(DEFECTS),
                         help="write the self-test's layout with this defect into build/flow/check_cases/ and check it")
     arguments = parser.parse_args()
+    globals()["UTILIZATION"] = arguments.utilization
 
     try:
         if arguments.self_test:

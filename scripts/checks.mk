@@ -1,9 +1,10 @@
 # Own checks of cac beyond sign-off, included by the project's Makefile
 
 CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+include revision.mk
 include tools/sim.mk
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks/$(BUILD_NAME)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -12,13 +13,18 @@ CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
 # Inputs
-# The checks read the routed layout once it exists, else the placed one.
-LAYOUT_STAGE ?= $(if $(wildcard build/flow/cac/final.def),final,placed)
-SCAN_NETLIST ?= build/flow/cac/$(LAYOUT_STAGE).v
-SCAN_REPORT ?= build/flow/reports/ihp-sg13g2/cac/base/scan_chains.txt
-SUPPLY_DEF ?= build/flow/cac/$(LAYOUT_STAGE).def
-LAYER_GDS ?= build/flow/cac/final.gds
-RESET_X_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The checks read the revision's routed layout once it exists, else the placed
+# one. The final revision's SRAMs are held to the base's layout of the same stage.
+LAYOUT_DIR := build/flow/$(BUILD_NAME)
+LAYOUT_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/final.def),final,placed)
+SCAN_NETLIST ?= $(LAYOUT_DIR)/$(LAYOUT_STAGE).v
+SCAN_REPORT ?= build/flow/reports/ihp-sg13g2/cac/$(REVISION)/scan_chains.txt
+SUPPLY_DEF ?= $(LAYOUT_DIR)/$(LAYOUT_STAGE).def
+LAYER_GDS ?= $(LAYOUT_DIR)/final.gds
+MACRO_DEF ?= $(LAYOUT_DIR)/$(LAYOUT_STAGE).def
+MACRO_BASE_DEF ?= build/flow/cac/$(LAYOUT_STAGE).def
+TB_DIR := $(patsubst ./%,%,$(dir $(DESIGN_JSON))tb)
+RESET_X_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 RESET_X_NETLIST ?= $(SCAN_NETLIST)
 
@@ -26,10 +32,10 @@ SCAN_DIR ?= $(CHECKS_DIR)/scan_sim
 RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
 BAD_DIR := $(CHECKS_DIR)/bad
 
-OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply
+OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply $(if $(filter final,$(REVISION)),sram-places)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 
-.PHONY: $(OWN_CHECKS) own-checks own-checks-bad
+.PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad
 
 # $(call need,FILES): a missing input fails the check
 need = @for file in $(1); do \
@@ -43,7 +49,7 @@ passed = grep -E '(SCAN|RESET-X) ' $(1) | head -20; \
 scan-sim:
 	$(call need,$(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS))
 	@mkdir -p $(SCAN_DIR)
-	@printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	@lengths=$$(python3 scripts/scan_lengths.py $(SCAN_REPORT) $(SCAN_NETLIST)) || exit 1; \
 	echo "scan-sim: $(SCAN_NETLIST) $$lengths"; \
 	status=0; $(call sim_netlist,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log,$$lengths) || status=$$?; \
@@ -53,7 +59,7 @@ scan-sim:
 reset-x:
 	$(call need,$(RESET_X_RTL) $(CELL_MODELS))
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(RESET_X_RTL) $(CELL_MODELS) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(RESET_X_RTL) $(CELL_MODELS) $(TB_DIR)/reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	@echo "reset-x: $(words $(RESET_X_RTL)) RTL files from $(dir $(firstword $(RESET_X_RTL)))"; \
 	status=0; $(call sim_rtl,$(RESET_X_DIR)/files.f,reset_x_tb,$(RESET_X_DIR)/sim.log) || status=$$?; \
 	$(call passed,$(RESET_X_DIR)/sim.log,RESET-X PASS)
@@ -62,7 +68,7 @@ reset-x:
 reset-x-netlist:
 	$(call need,$(RESET_X_NETLIST) $(CELL_MODELS))
 	@mkdir -p $(RESET_X_DIR)_netlist
-	@printf '%s\n' $(CELL_MODELS) $(RESET_X_NETLIST) tb/reset_x_tb.sv > $(RESET_X_DIR)_netlist/files.f
+	@printf '%s\n' $(CELL_MODELS) $(RESET_X_NETLIST) $(TB_DIR)/reset_x_tb.sv > $(RESET_X_DIR)_netlist/files.f
 	@echo "reset-x-netlist: $(RESET_X_NETLIST)"; \
 	status=0; $(call sim_netlist,$(RESET_X_DIR)_netlist/files.f,reset_x_tb,$(RESET_X_DIR)_netlist/sim.log,+netlist) || status=$$?; \
 	$(call passed,$(RESET_X_DIR)_netlist/sim.log,RESET-X PASS)
@@ -76,6 +82,11 @@ gds-layers:
 sram-supply:
 	$(call need,$(SUPPLY_DEF))
 	python3 scripts/check_sram_supply.py --def $(SUPPLY_DEF)
+
+# The final revision's SRAMs where the base has them
+sram-places:
+	$(call need,$(MACRO_DEF) $(MACRO_BASE_DEF))
+	python3 scripts/check_macros.py --base $(MACRO_BASE_DEF) --def $(MACRO_DEF)
 
 # Every check runs, and one that fails or cannot run fails the whole.
 own-checks:
@@ -104,7 +115,8 @@ own-checks-bad:
 	@python3 scripts/make_bad_cases.py scan-cut --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(BAD_DIR)/scan-cut.v
 	@python3 scripts/make_bad_cases.py strap-removed --def $(SUPPLY_DEF) --out $(BAD_DIR)/strap-removed.def
 	@python3 scripts/make_bad_cases.py strap-moved --def $(SUPPLY_DEF) --out $(BAD_DIR)/strap-moved.def
-	@python3 scripts/make_bad_cases.py rtl-no-reset --out $(BAD_DIR)/rtl-no-reset-src
+	@python3 scripts/make_bad_cases.py macro-moved --def $(SUPPLY_DEF) --out $(BAD_DIR)/macro-moved.def
+	@python3 scripts/make_bad_cases.py rtl-no-reset --design $(DESIGN_JSON) --out $(BAD_DIR)/rtl-no-reset-src
 	$(KLAYOUT_PYTHON) scripts/check_gds_layers.py tests/cases/gds_clean.gds
 	@bad=0; \
 	$(call expect_fail,scan-swap,scan-sim SCAN_NETLIST=$(BAD_DIR)/scan-swap.v SCAN_DIR=$(BAD_DIR)/scan-swap,SCAN FAIL chain); \
@@ -114,4 +126,5 @@ own-checks-bad:
 	$(call expect_fail,strap-removed,sram-supply SUPPLY_DEF=$(BAD_DIR)/strap-removed.def,FAIL .* no VDD Metal5 strap); \
 	$(call expect_fail,strap-moved,sram-supply SUPPLY_DEF=$(BAD_DIR)/strap-moved.def,FAIL .* no via); \
 	$(call expect_fail,gds-missing,gds-layers LAYER_GDS=$(BAD_DIR)/none.gds,cannot run); \
+	$(call expect_fail,macro-moved,sram-places MACRO_DEF=$(BAD_DIR)/macro-moved.def MACRO_BASE_DEF=$(SUPPLY_DEF),FAIL .* the base has); \
 	exit $$bad

@@ -109,11 +109,23 @@ def sram_strap(def_path, output, move):
     write(output, text)
 
 
+def macro_moved(def_path, output):
+    # One SRAM moved a single site east, the smallest legal change of its place.
+    text = read(def_path)
+    component = re.search(r"^(\s*- \S+ RM_\S+ \+ \w+ \( )(-?\d+)( -?\d+ \) \w+ ;)", text, re.M)
+    if not component:
+        raise Failure("%s: no SRAM component" % def_path)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    moved = component.group(1) + str(int(component.group(2)) + round(0.48 * units)) + component.group(3)
+    write(output, text[:component.start()] + moved + text[component.end():])
+    print("make_bad_cases: %s, %s moved 0.48 um east" % (output, component.group(1).split()[1]))
+
+
 # RTL
 
-def rtl_no_reset(root, output):
+def rtl_no_reset(root, design, output):
     # reg_ack keeps its value while rst_reg_n is low, as if its reset had been left out.
-    files = json.loads(read(os.path.join(root, "design.json")))["files"]
+    files = json.loads(read(os.path.join(root, design)))["files"]
     for name in files:
         text = read(os.path.join(root, name))
         if name.endswith("cac_regs.sv"):
@@ -126,11 +138,13 @@ def rtl_no_reset(root, output):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", choices=["scan-swap", "scan-cut", "strap-removed", "strap-moved", "rtl-no-reset"])
+    parser.add_argument("case", choices=["scan-swap", "scan-cut", "strap-removed", "strap-moved",
+                                           "macro-moved", "rtl-no-reset"])
     parser.add_argument("--netlist")
     parser.add_argument("--report")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -141,8 +155,10 @@ def main():
             scan_cut(arguments.netlist, arguments.report, arguments.out)
         elif arguments.case in ("strap-removed", "strap-moved"):
             sram_strap(arguments.def_path, arguments.out, arguments.case == "strap-moved")
+        elif arguments.case == "macro-moved":
+            macro_moved(arguments.def_path, arguments.out)
         else:
-            rtl_no_reset(arguments.root, arguments.out)
+            rtl_no_reset(arguments.root, arguments.design, arguments.out)
     except (Failure, OSError, KeyError, TypeError) as error:
         print("make_bad_cases: cannot write %s: %s" % (arguments.case, error))
         return 1

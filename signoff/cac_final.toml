@@ -1,0 +1,68 @@
+# Final revision of cac: the base with fringe desaturation, in the base's outline
+include = ["signoff/cac.limits.toml", "signoff/power_sources.toml"]
+name = "cac_final"
+design = "build/final/design.json"
+
+[files]
+synth = "build/synth_final/cac.v"
+def = "build/flow/cac_final/final.def"
+gds = "build/flow/cac_final/final.gds"
+
+# Outline and pins as the base revision's routed layout, which the chip's
+# floorplan already holds
+[frozen]
+start = "build/flow/cac/final.def"
+keep = ["pins", "pin_order", "outline"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[25]", "reg_wdata[26]",
+         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field in these bits; writes to them are ignored as the interface states"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.need", "u_cfg_sync.offer", "u_cfg_sync.take", "u_cfg_sync.status_request", "u_cfg_sync.status_ack"]
+reason = "request and acknowledge levels of the settings and status handshakes, each through a cac_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a cac_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.held_enable", "u_cfg_sync.held_bypass", "u_cfg_sync.held_line_width",
+        "u_cfg_sync.held_frame_height", "u_cfg_sync.held_gain_r", "u_cfg_sync.held_gain_g",
+        "u_cfg_sync.held_gain_b", "u_cfg_sync.held_vote_margin", "u_cfg_sync.held_vote_hysteresis",
+        "u_cfg_sync.held_brightness_floor", "u_cfg_sync.held_desat_threshold",
+        "u_cfg_sync.held_desat_gain"]
+reason = "the held set stays unchanged while the offer is up; the pixel domain loads it only on its synchronized offer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.transfer_events", "u_cfg_sync.transfer_count"]
+reason = "events and frame count stay unchanged while the status request is up; the register domain loads them only on its synchronized request"
+
+# Growth of the logic over the base's synthesis (26,506 logic cells), recorded
+[[goal]]
+figure = "logic_growth"
+value = "logic_cells / 26506.0"
