@@ -174,7 +174,7 @@ is ignored, and both are acknowledged.
      - ``ID``
      - [31:0]
      - RO
-     - 0x43414313
+     - 0x43414313 (base), 0x43414323 (final)
      - 0x434143 in [31:8], revision in [7:4] (1 base, 2 final), ``WINDOW_WIDTH`` in [3:0]
    * - 0x04
      - ``CONTROL``
@@ -292,11 +292,18 @@ is ignored, and both are acknowledged.
      - added to the window sum before the reciprocal
    * - 0x2C
      - ``DESAT_THRESHOLD``
-     - [11:0]
+     - [11:0] ``CONFIDENCE``
      - RW
      - 0
      - final revision: desaturate an edge pixel whose confidence is below this value;
        0 never desaturates
+   * -
+     -
+     - [31:16] ``ACTIVITY``
+     - RW
+     - 512
+     - final revision: a pixel is on an edge when the largest channel activity reaches
+       this value
    * - 0x30
      - ``DESAT_GAIN``
      - [7:0]
@@ -311,13 +318,12 @@ which changes only through a commit.
 
 ``DESAT_THRESHOLD`` and ``DESAT_GAIN`` exist in the final revision only. The base
 treats 0x2C and 0x30 as reserved addresses, so they read 0 and ignore writes there, and
-``ID`` tells the two apart (revision 1 or 2 in [7:4], so the final reads 0x43414323).
-In the final revision both belong to the setting set like every other setting: a write
-changes the register domain's copy, reads return it, and the pixel domain uses the new
-value from the first start of frame that it honours after a commit. A commit in the
-middle of a frame therefore leaves the rest of that frame on the old values, and a
-commit that is refused leaves both registers' pending values in place for the next
-commit. The arithmetic is in the specification (section Fringe desaturation).
+``ID`` tells the two apart. In the final revision both are settings like every other:
+a write changes the register domain's copy, reads return it, and a commit hands them
+to the pixel domain with the rest of the set (section Commit). A commit in the middle of
+a frame therefore leaves the rest of that frame on the old values, and a refused commit
+leaves the register domain's copy in place for the next commit. The arithmetic is in
+the specification (section Fringe desaturation).
 
 Register handshake
 ------------------

@@ -17,7 +17,9 @@ RTL freeze
 ----------
 
 The base RTL is frozen. ``LATENCY`` is 19 cycles and ``WINDOW_WIDTH`` is 3, for both
-revisions. The outline is frozen with them: a die of 1913.28 by 1205.82 um around a core
+revisions. The final revision's RTL, reference model and testbench changes are a patch
+that the build applies to a copy of the frozen files, so the base still builds from
+them unchanged and its netlist stays the signed-off one. The outline is frozen with them: a die of 1913.28 by 1205.82 um around a core
 of 1893.12 by 1183.14 um, which the base revision's scan netlist fills to 49.8% outside
 the macros at an aspect ratio of 1.6. The RTL last changed in commit f9b5ba9. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing test,
@@ -123,8 +125,9 @@ The vote picks the channel with the largest normalized score, R (code 1), G (cod
     choice = (lead >= VOTE_MARGIN) ? win : prev
 
 The choice is none for the output pixel at column 0 of every line, whatever the scores,
-and that pixel's lead is taken as 0. ``prev`` for column x is the choice of column
-x - 1. The confidence is the lead, limited to 4095; the final revision reads it. With
+and that pixel's lead is the one computed with ``prev`` = none, which adds no bias.
+``prev`` for column x is the choice of column x - 1. The confidence is the lead,
+limited to 4095; the final revision reads it. With
 R = 100, G = 98, B = 10, a margin of 5 and a bias of 20, column 1 after a none at
 column 0 keeps none, because R leads G by only 2.
 
@@ -164,24 +167,30 @@ Three figures travel with each pixel from the vote to stage 15:
 
 * The confidence, the lead of the vote (section Vote) limited to 4095, so 12 bits. It
   is the lead of the candidate that the registered previous choice selects, whether
-  or not that lead reaches the margin. At column 0 it is 0.
-* The edge flag, set when the largest of the three normalized scores N(R), N(G), N(B)
-  is at least 32. A flat area of any colour has N near 0 in every channel, so it is
-  never taken for an edge. At an ordinary edge N lies between about 50 and 1000 (a
-  step from 100 to 500 across one column of a 5 x 3 window gives N of about 93).
-* The bypass flag, ``BYPASS`` of the active set.
+  or not that lead reaches the margin, so it includes the hysteresis bias when the
+  choice is held. At column 0 it is the lead computed with no previous choice.
+* The edge flag, set when the largest of the three activities S(R), S(G), S(B) is at
+  least the ``ACTIVITY`` field of ``DESAT_THRESHOLD`` (reset 512). We test the raw
+  activity, not the normalized score N, because N divides by the channel's own
+  brightness, so noise of one or two codes in a dark channel gives N above 50. As
+  raw activity that noise stays near 90 in a 5 x 3 window, bright noise of 10 codes
+  near 250, while a step from 100 to 500 across one column gives 2000 and a blurred
+  ramp of 200, 300, 400 gives 1000.
+* The bypass flag, ``BYPASS`` of the active set. It travels with the valid and pass
+  flags and, like them, is never gated.
 
 A pixel is desaturated when::
 
-    desat = edge and not bypass and (confidence < DESAT_THRESHOLD)
+    desat = edge and not bypass and (confidence < CONFIDENCE)
 
 Only ``BYPASS`` exempts a pixel. A choice of none does not, because a low-confidence
 edge is exactly where the vote keeps none and the fringe stays. Such a pixel leaves the
 transfer filter as its centre value and is then desaturated like any other. A
-``DESAT_THRESHOLD`` of 0 never desaturates, since the confidence is never negative.
+``CONFIDENCE`` field of 0 never desaturates, since the confidence is never negative,
+and with it (the reset value) the final revision gives exactly the base's output.
 
-With k = ``DESAT_GAIN`` (8 bits, unsigned, 8 fraction bits) and the corrected pixel
-(R, G, B) from stage 14::
+With k = ``DESAT_GAIN`` (8 bits, unsigned, 8 fraction bits, so the product takes k as
+a positive 9-bit number) and the corrected pixel (R, G, B) from stage 14::
 
     dR    = R - G                                      (signed, 11 bits)
     dB    = B - G
@@ -191,8 +200,9 @@ With k = ``DESAT_GAIN`` (8 bits, unsigned, 8 fraction bits) and the corrected pi
 
 The shift is arithmetic, so the term is k d / 256 rounded half up. For every k from 0
 to 255 the term lies between 0 and d inclusive, so R_out lies between G and R and needs
-no clipping. A gain of 0 changes nothing, and the largest gain, 255, leaves about 1/256
-of the difference. For example R = 600, G = 500, B = 450 with k = 128 gives dR = 100,
+no clipping. The decision and the products are those of the pixel itself, so a
+pixel that is not desaturated never meets a product left in a gated register. A gain of
+0 changes nothing, and the largest gain, 255, leaves about 1/256 of the difference. For example R = 600, G = 500, B = 450 with k = 128 gives dR = 100,
 dB = -50, and leaves as R = 550, G = 500, B = 475. A pixel that is not desaturated
 leaves exactly as stage 14 gave it.
 
@@ -203,8 +213,9 @@ The work is split over the carry stages: stage 15 forms dR, dB and the desat dec
 stage 16 the two products, and stage 17 the rounding and the subtractions. Stages 18 and
 19 stay as in the base, so ``LATENCY`` is 19 in both revisions. In the vote, each of the
 four candidates of stage 9 also forms its lead and the limit to 4095, and stage 10
-selects the lead with the choice. Confidence, edge and bypass flags are carried from
-stage 10 to stage 14 beside the transfer arithmetic.
+selects the lead with the choice. The edge flag is formed in stage 6, where the
+activities are complete. Confidence and edge flag are carried to stage 14 beside the
+transfer arithmetic, and the bypass flag beside the pass flag.
 
 Frame timing
 ------------
@@ -417,6 +428,16 @@ chain 7 in ``clk_reg``. In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) every 
 gate is open through its test enable and the reset synchronizers are bypassed. The
 chains are stitched by location after global placement, and no chain ends on a
 synchronizer's first stage.
+
+``scan_en`` reaches every scan flop and clock gate, about 4,900 pins. It is timed at
+40 ns in ``shift`` and is static in ``func``, so neither slew nor timing asks for a deep
+tree. The fanout does: the kit's libraries set a default maximum fanout of 8 on every
+output, which sign-off's electrical check holds every net to. We therefore build the
+tree ourselves before the clock tree, clustering the pins by location into groups of
+eight, which gives the smallest tree that meets the limit (about 610 leaf buffers and
+90 above them for 4,900 pins, five levels). The tree is marked dont_touch because
+timing repair otherwise removed part of it for area and chained the rest 14 levels
+deep, which gains nothing on a 40 ns path.
 
 Floorplan
 ---------

@@ -31,12 +31,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[25]", "reg_wdata[26]",
-         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register has a writable field in these bits; writes to them are ignored as the interface states"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_sync.need", "u_cfg_sync.offer", "u_cfg_sync.take", "u_cfg_sync.status_request", "u_cfg_sync.status_ack"]
