@@ -18,7 +18,7 @@ UTILIZATION_base := 50
 UTILIZATION_final := 54
 
 .PHONY: ci bench place layout handoff signoff early check-floorplan equivalence-placed ci-own-checks clean
-.PHONY: final-source ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
+.PHONY: final-source eco-patch ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
 .PHONY: handoff-revision
 
 # Final revision's sources
@@ -31,6 +31,19 @@ build/final/design.json: $(FINAL_PATCH) design.json $(wildcard rtl/*.sv model/*.
 	mkdir -p build/final
 	cp -r rtl model tb design.json build/final/
 	patch -p1 -s -d build/final < $(FINAL_PATCH)
+
+# The patch itself is written from a working copy of the same four, whose
+# design.json names its files inside ECO_WORK.
+ECO_WORK ?= build/final_work
+
+eco-patch:
+	rm -rf build/eco_diff
+	mkdir -p build/eco_diff/a build/eco_diff/b
+	cp -r rtl model tb design.json build/eco_diff/a/
+	cp -r $(ECO_WORK)/rtl $(ECO_WORK)/model $(ECO_WORK)/tb build/eco_diff/b/
+	sed 's|$(ECO_WORK)/|build/final/|' $(ECO_WORK)/design.json > build/eco_diff/b/design.json
+	{ echo "Final revision of cac: fringe desaturation. Written by make eco-patch."; \
+	  cd build/eco_diff && diff -ruN a b; test $$? -eq 1; } > $(FINAL_PATCH)
 
 # Function checks: lock, design, bench, mutants and coverage
 bench:
@@ -97,12 +110,16 @@ signoff-final: layout-final layout-base
 signoff: signoff-base signoff-final
 
 # Views for the chip's integration, read back and checked
+# Each revision's views are read back, and each check must fail on its bad input.
+# The two abstracts must then agree in size, pins and pin shapes.
 handoff-revision: layout
-	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check handoff-check-bad
 
 handoff: final-source
 	$(MAKE) --no-print-directory handoff-revision REVISION=base
 	$(MAKE) --no-print-directory handoff-revision REVISION=final
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-lef-compare handoff-lef-compare-bad handoff-pins
 
 clean:
-	rm -rf build/final build/synth build/synth_final build/flow build/eq build/signoff build/checks
+	rm -rf build/final build/synth build/synth_final build/flow build/eq build/signoff build/checks \
+	    build/handoff build/handoff_bad build/eco_diff

@@ -2,16 +2,21 @@ Integration notes
 =================
 
 These notes are for the team that places ``cac`` in the camera-control SoC. The block
-is one flat hard macro with eight SRAMs inside. Its ports and registers are given in
-the interface document (Adelboden-CAC interface).
+is one flat hard macro with eight SRAMs inside, and it comes in two revisions built from
+one repository: ``base``, and ``final``, which adds fringe desaturation. Both have the
+same outline of 1913.28 by 1205.82 um, the same pins at the same places and the same
+SRAM placement, so the chip's floorplan holds either one. Only the standard cells inside
+differ. Ports and registers are given in the interface document (Adelboden-CAC
+interface).
 
 Delay matching
 --------------
 
 The corrected pixel (y, x) leaves ``LATENCY`` = 19 cycles after the last pixel of its
-window, input pixel (y + 2, x + 1), since ``WINDOW_WIDTH`` is 3. The bypass and metadata
-paths of the ISP must be delayed to this rule, not to a fixed count from the same input
-pixel:
+window, input pixel (y + 2, x + 1), since ``WINDOW_WIDTH`` is 3. The count is the same
+in both revisions, because the desaturation of the final revision uses the stages that
+the base only carries the pixel through. The bypass and metadata paths of the ISP must
+be delayed to this rule, not to a fixed count from the same input pixel:
 
 * Inside a line, output column x follows input column x + 1 by 19 cycles, so a path that
   carries per-pixel metadata must be delayed by 19 cycles and 1 column.
@@ -24,37 +29,379 @@ pixel:
 * Output row 0 needs input row 2, so the output frame starts two lines after the input
   frame.
 
-The count is frozen for both revisions, so the delay matching does not change with the
-final RTL drop.
-
 Blanking
 --------
 
 The source must leave at least 8 idle cycles between lines. The next start of frame may
 come two line periods plus 21 cycles after the last line's last pixel at the earliest
-(specification, section Blanking and frame order). At 1920 by 1080 and 50 frames per second with a
-117.5 MHz clock, a frame has 2,350,000 cycles, so 1,085 line periods of 2,165 cycles
-leave 245 idle cycles per line and five lines of vertical blanking.
+(specification, section Blanking and frame order). At 1920 by 1080 and 50 frames per
+second with a 117.5 MHz clock, a frame has 2,350,000 cycles, so 1,085 line periods of
+2,165 cycles leave 245 idle cycles per line and five lines of vertical blanking.
+
+Registers
+---------
+
+The register map is the same in both revisions except for two registers that only the
+final revision has. Software tells the revisions apart by the revision field of ``ID``.
+Fields, access and the commit rules are given in the interface document (Adelboden-CAC
+interface, section Registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 34 34
+
+   * - Address
+     - Register
+     - Base
+     - Final
+   * - 0x00
+     - ``ID``
+     - reads 0x43414313
+     - reads 0x43414323
+   * - 0x04 to 0x28
+     - ``CONTROL`` to ``BRIGHTNESS_FLOOR``
+     - as the interface gives them
+     - the same
+   * - 0x2C
+     - ``DESAT_THRESHOLD``
+     - reserved
+     - ``CONFIDENCE`` in [11:0] (reset 0) and ``ACTIVITY`` in [31:16] (reset 512)
+   * - 0x30
+     - ``DESAT_GAIN``
+     - reserved
+     - [7:0] (reset 128)
+   * - any other
+     -
+     - reserved
+     - reserved
+
+A reserved address reads 0, ignores writes, and acknowledges both. Software written for
+the final revision therefore runs on the base without a hang, and its writes to 0x2C
+and 0x30 have no effect there. In the final revision both registers belong to the
+setting set and take effect through a commit like every other setting. With
+``CONFIDENCE`` at its reset value of 0 the final revision gives exactly the base's
+output.
 
 Clocks and resets
 -----------------
 
 ``clk_pix`` runs at 117.5 MHz and ``clk_reg`` at 50 MHz. They are asynchronous and may
-come from unrelated sources. Each reset is asynchronous and clears its own domain only.
-Both must be held for at least 200 ns with both clocks running. In scan test
-``test_mode`` = 1 bypasses the reset synchronizers, and ``scan_en`` = 1 opens every
-clock gate.
+come from unrelated sources. The block has no path between them other than its own
+synchronized handshakes, so the chip needs no relation between the two. The timing
+views carry the insertion delay of the block's clock trees, and the chip's trees must
+allow for it.
+
+Each reset is asserted asynchronously, clears its own domain only, and is released
+through a synchronizer inside the block, so the chip need not synchronize it. The
+minimum length is given in cycles of both clocks in the interface document
+(Adelboden-CAC interface, section Resets). At the nominal clocks it comes to 200 ns, and
+both clocks must run throughout.
+
+The block was closed with these budgets outside its ports. Each counts from the mean
+arrival of the port's clock at the block's registers, and the block asks no hold margin
+of the outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Clock
+     - Outside the block, each way
+   * - ``pix_in_*``, ``pix_out_*``
+     - ``clk_pix``
+     - 3.4 ns of 8.51 ns
+   * - ``reg_*``
+     - ``clk_reg``
+     - 10 ns of 20 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - a quarter of the period, 10 ns in ``shift``
+
+Pins
+----
+
+The pins are the same in both revisions, which the hand-off flow checks by comparing
+the two abstracts. Each signal pin is 0.2 um wide and 0.72 um deep at the die's edge,
+on Metal2 on the north and south edges and on Metal3 on the east and west edges. The
+abstract gives every pin's exact place.
+
+.. Pin table generated by scripts/handoff_pins.py from cac.lef.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 8 10 44
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Layer
+     - Pin centres (um)
+   * - ``pix_in_data``
+     - in
+     - 30
+     - west
+     - Metal3
+     - y = 522.06 to 648.90
+   * - ``pix_in_eol``
+     - in
+     - 1
+     - west
+     - Metal3
+     - y = 528.78
+   * - ``pix_in_sof``
+     - in
+     - 1
+     - west
+     - Metal3
+     - y = 533.82
+   * - ``pix_in_valid``
+     - in
+     - 1
+     - west
+     - Metal3
+     - y = 535.50
+   * - ``reg_wdata``
+     - in
+     - 32
+     - north
+     - Metal2
+     - x = 1770.72 to 1842.72
+   * - ``reg_write``
+     - in
+     - 1
+     - north
+     - Metal2
+     - x = 1821.60
+   * - ``reg_req``
+     - in
+     - 1
+     - north
+     - Metal2
+     - x = 1843.68
+   * - ``reg_rdata``
+     - out
+     - 32
+     - north
+     - Metal2
+     - x = 1844.64 to 1882.08
+   * - ``reg_addr``
+     - in
+     - 8
+     - north
+     - Metal2
+     - x = 1864.80 to 1871.52
+   * - ``reg_ack``
+     - out
+     - 1
+     - north
+     - Metal2
+     - x = 1883.04
+   * - ``pix_out_eol``
+     - out
+     - 1
+     - east
+     - Metal3
+     - y = 522.06
+   * - ``pix_out_sof``
+     - out
+     - 1
+     - east
+     - Metal3
+     - y = 580.86
+   * - ``pix_out_valid``
+     - out
+     - 1
+     - east
+     - Metal3
+     - y = 653.94
+   * - ``pix_out_data``
+     - out
+     - 30
+     - east
+     - Metal3
+     - y = 654.78 to 679.14
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     - Metal2
+     - x = 900.96 to 907.68
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     - Metal2
+     - x = 924.00 to 941.28
+   * - ``clk_pix``
+     - in
+     - 1
+     - south
+     - Metal2
+     - x = 930.72
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Metal2
+     - x = 956.64
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - Metal2
+     - x = 957.60
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - south
+     - Metal2
+     - x = 958.56
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - south
+     - Metal2
+     - x = 959.52
+   * - ``clk_reg``
+     - in
+     - 1
+     - south
+     - Metal2
+     - x = 960.48
 
 Power
 -----
 
 The block's grid uses Metal1 rails, Metal5 and TopMetal1. TopMetal2 belongs to the chip
 and the block draws nothing on it. The TopMetal1 straps run north to south, 1.64 um
-wide at a pitch of 30.24 um, alternating VDD and VSS. We assume that the chip's
-TopMetal2 straps run east to west across the block, one VDD and one VSS strap in every
-150 um, the first VDD strap 75 um above the die's south edge and each VSS strap 75 um
-above a VDD strap, and that they feed our straps through vias where they cross. The
-static IR drop is checked with those crossings as the only sources
-(``signoff/power_sources.toml``, written by ``scripts/power_sources.py``), so the 3%
-budget holds only if the chip's straps lie at least that densely. The budget is the
-block's alone. The chip's own drop down to its TopMetal2 comes on top of it.
+wide at a pitch of 30.24 um, alternating VDD and VSS, and they are the block's VDD and
+VSS pins in the abstract. We assume that the chip's TopMetal2 straps run east to west
+across the block, one VDD and one VSS strap in every 150 um, the first VDD strap 75 um
+above the die's south edge and each VSS strap 75 um above a VDD strap, and that they
+feed our straps through vias where they cross. The static IR drop is checked with those
+crossings as the only sources (``signoff/power_sources.toml``, written by
+``scripts/power_sources.py``), so the 3% budget holds only if the chip's straps lie at
+least that densely. The budget is the block's alone. The chip's own drop down to its
+TopMetal2 comes on top of it.
+
+The block carries its own fill on Metal1 to Metal5, outside the SRAMs, which keep the
+kit's own layout. The chip fills TopMetal1 and TopMetal2 over the block, and its
+TopMetal1 fill must keep clear of our straps.
+
+Views
+-----
+
+``make handoff`` writes the views of each revision into a folder of its own,
+``build/handoff/cac/`` for the base and ``build/handoff/cac_final/`` for the final
+revision, and reads them back. The cell is called ``cac`` in both, and every file keeps
+its name, so the chip takes one folder and never mixes the two. The ``MANIFEST`` of each
+folder names the layout files that each view was written from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``cac.gds``
+     - the layout, with its own fill on Metal1 to Metal5
+   * - ``cac.lef``
+     - the abstract, with the signal pins, VDD and VSS as TopMetal1 pins, and
+       obstructions on Metal1 to Metal5
+   * - ``cac.v``
+     - the netlist, antenna diodes included
+   * - ``cac_<corner>.lib``
+     - timing model of the mode ``func``
+   * - ``cac_shift_<corner>.lib``
+     - timing model of the mode ``shift``
+   * - ``cac_<corner>.spef``
+     - parasitics of the routed block
+   * - ``cac_func.sdc``, ``cac_shift.sdc``
+     - the block's sign-off constraints of each mode, in one file each
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The kit
+has no SRAM view at -40 C, so the fast views use the SRAM's view at -55 C, as our own
+sign-off does.
+
+The abstract keeps the layout's own shapes within 2 um of the die's edge, so that the
+chip's router can reach the pins, and closes Metal1 to Metal5 over the rest of the
+block. No chip wire may cross the block on those layers. TopMetal1 carries only the
+grid's straps, which are the VDD and VSS pins.
+
+The netlist holds every cell that has a signal pin, including the 1,057 antenna diodes
+(``sg13g2_antennanp``) of the base. Only the fill cells ``sg13g2_fill_1``, ``_2``,
+``_4`` and ``_8`` are left out, since they have supply pins alone. The layout has no tap
+cells. The parasitics name exactly the instances of the netlist, so an integrator reads
+``cac.v``, links it and reads each corner's SPEF onto the instance of ``cac`` with no
+warning. The hand-off check fails on any instance that is missing on either side, and
+on any driver without parasitics unless it drives no load, as the SRAMs' unused read
+data bits 60 to 63 do.
+
+Each timing view was written in a session of its own, from the sign-off SDC of its
+mode without the input drivers, because the model would otherwise count the driver of
+the clock port into every arc. The chip times its own drivers. The model leaves out
+exceptions that name ``-through`` or ``-to`` points. At the ports this touches only
+``scan_out``, which has clock-to-output arcs in the ``func`` views although the block's
+own constraints cut those paths. The chip should ignore ``scan_out`` in functional
+timing.
+
+Scan test
+---------
+
+Every flip-flop is a scan flip-flop on one of eight chains. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]`` and never changes clock. The table gives the lengths
+of the base revision from its stitching report. The final revision is stitched anew by
+the same flow, and its own stitching report gives its lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chain
+     - Clock
+     - Flip-flops, base
+   * - 0
+     - ``clk_pix``
+     - 648
+   * - 1
+     - ``clk_pix``
+     - 648
+   * - 2
+     - ``clk_pix``
+     - 648
+   * - 3
+     - ``clk_pix``
+     - 648
+   * - 4
+     - ``clk_pix``
+     - 648
+   * - 5
+     - ``clk_pix``
+     - 648
+   * - 6
+     - ``clk_pix``
+     - 649
+   * - 7
+     - ``clk_reg``
+     - 281
+
+In functional operation the chip must hold ``test_mode`` and ``scan_en`` at 0. Both are
+static there, and the block's sign-off holds them by case analysis. ``scan_in`` then
+reaches no register and may take any value, but it must be driven. ``scan_out`` shows
+each chain's last flip-flop and toggles with the function, so the chip ignores it.
+
+To shift, the chip sets ``test_mode`` = 1 and ``scan_en`` = 1 and drives both clock
+ports at 25 MHz at most. ``scan_en`` opens every clock gate, and ``test_mode`` bypasses
+the reset synchronizers, so ``rst_pix_n`` and ``rst_reg_n`` reach the flip-flops' clear
+pins directly and must stay high while the chains shift. ``scan_in`` and ``scan_out``
+are timed in this mode with the budgets above, 10 ns outside the block each way. The
+``cac_shift_<corner>.lib`` views give their setup, hold and clock-to-output arcs.
+
+Sign-off holds ``test_mode`` and ``scan_en`` constant in each mode, so no check covers
+their switching. The chip should switch them with both clocks stopped, or a full shift
+period of 40 ns ahead of the next clock edge. A capture cycle (``test_mode`` = 1 and
+``scan_en`` = 0) is timed by neither mode. Its data paths are those of ``func``, which
+are closed at the functional periods, so a capture at the shift rate has ample setup
+margin.

@@ -1,6 +1,8 @@
-# Views of the final layout for the chip's integration
+# Views of one revision's final layout for the chip's integration
 #
-#   make -f flow/handoff.mk handoff | handoff-check
+#   make -f flow/handoff.mk handoff | handoff-check | handoff-check-bad        (REVISION=base or final)
+#   make -f flow/handoff.mk handoff-lef-compare | handoff-lef-compare-bad | handoff-pins
+#   make -f flow/handoff.mk handoff-excerpts SIGNOFF_DIR=build/signoff/cac COMMIT=... | handoff-excerpts-bad
 
 ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
 include $(ROOT)/tools/tools.mk
@@ -10,19 +12,23 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(ROOT)/build/flow
-HANDOFF_DIR ?= $(ROOT)/build/handoff
+HANDOFF_ROOT ?= $(ROOT)/build/handoff
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/$(BUILD_NAME)
+BAD_DIR ?= $(ROOT)/build/handoff_bad/$(BUILD_NAME)
 
-RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cac/base
-LAYOUT = $(WORK_HOME)/cac
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cac/$(REVISION)
+LAYOUT = $(WORK_HOME)/$(BUILD_NAME)
 ODB = $(RESULTS)/7_eco.odb
 LOGS = $(HANDOFF_DIR)/logs
 LIB_DIR = $(PLATFORM_DIR)/lib
+SDC_PARTS = $(wildcard $(ROOT)/constraints/*.sdc)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-bad handoff-lef-compare handoff-lef-compare-bad handoff-pins
+.PHONY: handoff-excerpts handoff-excerpts-bad
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-# Corners
+# Corners and modes
 # The kit has no SRAM view at -40 C, so the fast corner takes the one at -55 C
 # as the layout flow and sign-off do. The typical corner's wires are the
 # flow's nominal extraction, which the other two scale by 1.12 and 0.88.
@@ -37,41 +43,58 @@ SPEF_slow_1p08V_125C = $(RESULTS)/7_eco_slow.spef
 SPEF_typ_1p20V_25C = $(RESULTS)/7_eco.spef
 SPEF_fast_1p32V_m40C = $(RESULTS)/7_eco_fast.spef
 
-VIEWS = cac.gds cac.lef cac.v $(CORNERS:%=cac_%.lib) $(CORNERS:%=cac_%.spef) $(MODES:%=cac_%.sdc)
+# The functional timing views keep the names that they had before the shift
+# views came, cac_<corner>.lib.
+FUNC_LIBS = $(CORNERS:%=cac_%.lib)
+SHIFT_LIBS = $(CORNERS:%=cac_shift_%.lib)
+VIEWS = cac.gds cac.lef cac.v $(FUNC_LIBS) $(SHIFT_LIBS) $(CORNERS:%=cac_%.spef) $(MODES:%=cac_%.sdc)
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 
-# Layout and netlist
+# Layout, netlist and parasitics
 $(HANDOFF_DIR)/cac.gds: $(LAYOUT)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/cac.v: $(LAYOUT)/final.v
-	mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/cac.v: $(ODB) $(ROOT)/flow/handoff_netlist.tcl
+	mkdir -p $(@D) $(LOGS)
+	ODB_FILE=$(ODB) VERILOG_FILE=$@ \
+	$(OPENROAD_EXE) -exit -threads $(THREADS) $(ROOT)/flow/handoff_netlist.tcl > $(LOGS)/cac_v.log 2>&1 \
+	    || { tail -20 $(LOGS)/cac_v.log; exit 1; }
+	@grep '^cac.v: ' $(LOGS)/cac_v.log
 
 $(HANDOFF_DIR)/cac_%.spef: $$(SPEF_$$*)
 	mkdir -p $(@D)
 	cp $< $@
 
-# Abstract and timing views
-$(HANDOFF_DIR)/cac.lef: $(ODB) $(ROOT)/flow/handoff.tcl
+# Abstract
+$(HANDOFF_DIR)/cac.lef: $(ODB) $(ROOT)/flow/handoff_lef.tcl
 	mkdir -p $(@D) $(LOGS)
-	LIB_FILES="$(LIBS_slow_1p08V_125C)" ODB_FILE=$(ODB) LEF_FILE=$@ \
-	$(OPENROAD_EXE) -exit -threads $(THREADS) $(ROOT)/flow/handoff.tcl > $(LOGS)/cac_lef.log 2>&1 \
+	ODB_FILE=$(ODB) LEF_FILE=$@ \
+	$(OPENROAD_EXE) -exit -threads $(THREADS) $(ROOT)/flow/handoff_lef.tcl > $(LOGS)/cac_lef.log 2>&1 \
 	    || { tail -20 $(LOGS)/cac_lef.log; exit 1; }
+	@grep '^cac.lef: ' $(LOGS)/cac_lef.log
 
-$(HANDOFF_DIR)/cac_%.lib: $(ODB) $$(SPEF_$$*) $(ROOT)/flow/handoff.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+# Timing views, one session for each mode and corner
+# $(call timing_view,MODE,CORNER)
+define timing_view
 	mkdir -p $(@D) $(LOGS)
-	CORNER=$* LIB_FILES="$(LIBS_$*)" ODB_FILE=$(ODB) SPEF_FILE=$(SPEF_$*) \
-	SDC_FILE=$(ROOT)/constraints/handoff.sdc LIBERTY_FILE=$@ \
-	$(OPENROAD_EXE) -exit -threads $(THREADS) $(ROOT)/flow/handoff.tcl > $(LOGS)/cac_$*.log 2>&1 \
-	    || { tail -20 $(LOGS)/cac_$*.log; exit 1; }
-	@grep '^worst slack' $(LOGS)/cac_$*.log | sed 's/^/$*: /'
+	MODE=$(1) CORNER=$(2) LIB_FILES="$(LIBS_$(2))" ODB_FILE=$(ODB) SPEF_FILE=$(SPEF_$(2)) \
+	SDC_FILE=$(ROOT)/constraints/$(1).sdc LIBERTY_FILE=$@ \
+	$(OPENROAD_EXE) -exit -threads $(THREADS) $(ROOT)/flow/handoff.tcl > $(LOGS)/$(basename $(@F)).log 2>&1 \
+	    || { tail -20 $(LOGS)/$(basename $(@F)).log; exit 1; }
+	@grep '^worst slack' $(LOGS)/$(basename $(@F)).log | sed 's/^/$(basename $(@F)): /'
+endef
+
+$(FUNC_LIBS:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/cac_%.lib: $(ODB) $$(SPEF_$$*) $(ROOT)/flow/handoff.tcl $(SDC_PARTS)
+	$(call timing_view,func,$*)
+
+$(SHIFT_LIBS:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/cac_shift_%.lib: $(ODB) $$(SPEF_$$*) $(ROOT)/flow/handoff.tcl $(SDC_PARTS)
+	$(call timing_view,shift,$*)
 
 # Mode constraints
 $(HANDOFF_DIR)/cac_%.sdc: $(ROOT)/constraints/%.sdc $(ODB) $(SPEF_slow_1p08V_125C) $(SPEF_fast_1p32V_m40C) \
-  $(ROOT)/flow/handoff_sdc.tcl $(wildcard $(ROOT)/constraints/*.sdc)
+  $(ROOT)/flow/handoff_sdc.tcl $(SDC_PARTS)
 	mkdir -p $(@D) $(LOGS)
 	SLOW_LIB_FILES="$(LIBS_slow_1p08V_125C)" FAST_LIB_FILES="$(LIBS_fast_1p32V_m40C)" ODB_FILE=$(ODB) \
 	SLOW_SPEF_FILE=$(SPEF_slow_1p08V_125C) FAST_SPEF_FILE=$(SPEF_fast_1p32V_m40C) \
@@ -82,34 +105,144 @@ $(HANDOFF_DIR)/cac_%.sdc: $(ROOT)/constraints/%.sdc $(ODB) $(SPEF_slow_1p08V_125
 # Manifest
 # Sources are named from the layout's work folder.
 source_of = $(patsubst $(WORK_HOME)/%,%,$(1))
+timing_source = timing model of $(notdir $(ODB)) with $(notdir $(SPEF_$(2))) and constraints/$(1).sdc without its input drivers
 $(HANDOFF_DIR)/MANIFEST: $(VIEWS:%=$(HANDOFF_DIR)/%)
-	@{ echo "Views of the block cac from the final layout in $(call source_of,$(patsubst $(ROOT)/%,%,$(WORK_HOME)))."; \
+	@{ echo "Views of the block cac, revision $(REVISION), from the final layout in $(patsubst $(ROOT)/%,%,$(WORK_HOME))."; \
 	  echo; \
-	  printf '%-26s %s\n' \
+	  printf '%-30s %s\n' \
 	    File Source \
 	    cac.gds "$(call source_of,$(LAYOUT)/final.gds)" \
 	    cac.lef "abstract of $(call source_of,$(ODB))" \
-	    cac.v "$(call source_of,$(LAYOUT)/final.v)" \
-	    $(foreach corner,$(CORNERS), \
-	      cac_$(corner).lib "timing model of $(notdir $(ODB)) with $(notdir $(SPEF_$(corner))) and constraints/handoff.sdc") \
+	    cac.v "netlist of $(call source_of,$(ODB)), with the antenna diodes and without the fill cells" \
+	    $(foreach corner,$(CORNERS),cac_$(corner).lib "$(call timing_source,func,$(corner))") \
+	    $(foreach corner,$(CORNERS),cac_shift_$(corner).lib "$(call timing_source,shift,$(corner))") \
 	    $(foreach corner,$(CORNERS),cac_$(corner).spef "$(call source_of,$(SPEF_$(corner)))") \
 	    $(foreach mode,$(MODES),cac_$(mode).sdc "constraints/$(mode).sdc with the files it sources written in"); \
 	  echo; \
 	  echo "The typical parasitics are the nominal extraction, which the slow and fast ones scale by 1.12 and 0.88."; \
-	  echo "The fast timing view uses the SRAM's view at -55 C, the nearest that the kit has."; \
+	  echo "The fast timing views use the SRAM's view at -55 C, the nearest that the kit has."; \
 	} > $@
 	@cat $@
 
 # Checks
-# The views are read back in the open OpenROAD, as the integrator will.
-CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(CORNERS)" LIB_FILES="$(LIBS_slow_1p08V_125C)" \
+# The views are read back in the open OpenROAD, as the integrator will. A
+# session passes only with exit 0 and its closing line "0 failures", so a
+# crash or an unread view fails too.
+NETLIST_FILE ?= $(HANDOFF_DIR)/cac.v
+SPEF_DIR ?= $(HANDOFF_DIR)
+CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) NETLIST_FILE=$(NETLIST_FILE) SPEF_DIR=$(SPEF_DIR) CORNERS="$(CORNERS)" \
+	LIB_FILES="$(LIBS_slow_1p08V_125C)" \
 	LEF_FILES="$(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef $(SRAM).lef)" \
 	DEF_FILE=$(LAYOUT)/final.def
+CHECK_LOGS ?= $(LOGS)
+CHECK_SESSIONS ?= views $(MODES)
+
+# $(call check_session,NAME,ENVIRONMENT)
+check_session = $(CHECK_ENV) $(2) openroad -no_splash -exit -threads $(THREADS) $(ROOT)/flow/handoff_check.tcl \
+	> $(CHECK_LOGS)/check_$(1).log 2>&1 || status=1; \
+	{ grep -E '^(FAIL|cac|[0-9]+ failures)' $(CHECK_LOGS)/check_$(1).log || true; } | sed 's/^/check_$(1): /'; \
+	grep -q '^0 failures$$' $(CHECK_LOGS)/check_$(1).log || status=1
 
 handoff-check: handoff
-	$(CHECK_ENV) openroad -no_splash -exit -threads $(THREADS) $(ROOT)/flow/handoff_check.tcl 2>&1 \
-	    | tee $(LOGS)/check_views.log
-	$(foreach mode,$(MODES),$(CHECK_ENV) SDC_FILE=$(HANDOFF_DIR)/cac_$(mode).sdc \
-	    openroad -no_splash -exit -threads $(THREADS) $(ROOT)/flow/handoff_check.tcl 2>&1 \
-	    | tee $(LOGS)/check_$(mode).log;)
-	if grep -h "^FAIL" $(LOGS)/check_*.log; then exit 1; fi
+	@mkdir -p $(CHECK_LOGS)
+	@status=0; \
+	python3 $(ROOT)/scripts/compare_lef.py $(LAYOUT)/final.def $(HANDOFF_DIR)/cac.lef \
+	    > $(CHECK_LOGS)/check_pins.log 2>&1 || status=1; \
+	sed 's/^/check_pins: /' $(CHECK_LOGS)/check_pins.log; \
+	$(if $(filter views,$(CHECK_SESSIONS)),$(call check_session,views);) \
+	$(foreach mode,$(filter $(MODES),$(CHECK_SESSIONS)),$(call check_session,$(mode),SDC_FILE=$(HANDOFF_DIR)/cac_$(mode).sdc);) \
+	if [ $$status -ne 0 ]; then echo "handoff-check: FAIL, see $(CHECK_LOGS)"; exit 1; fi; \
+	echo "handoff-check: the views of $(BUILD_NAME) read back without a finding"
+
+# Bad inputs
+# Each check must fail on its bad input with a finding of its own kind, not
+# because it could not run.
+# $(call expect_fail,NAME,COMMAND,FINDING)
+expect_fail = if $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
+        echo "$@: $(1) passed on a bad input"; bad=1; \
+    elif ! grep -q -E '$(3)' $(BAD_DIR)/$(1).log; then \
+        echo "$@: $(1) failed without the expected finding, see $(BAD_DIR)/$(1).log"; bad=1; \
+    else \
+        echo "$@: $(1) fails as it must: $$(grep -m1 -E '$(3)' $(BAD_DIR)/$(1).log)"; \
+    fi
+
+# The netlist without its first antenna diode, and the slow corner's
+# parasitics without the pin of that diode
+BAD_SPEF_DIR = $(BAD_DIR)/parasitics
+handoff-check-bad: handoff
+	@mkdir -p $(BAD_DIR) $(BAD_SPEF_DIR)
+	@sed '0,/^ *sg13g2_antennanp /{/^ *sg13g2_antennanp /d}' $(HANDOFF_DIR)/cac.v > $(BAD_DIR)/cac_diode_missing.v
+	@removed=$$(( $$(wc -l < $(HANDOFF_DIR)/cac.v) - $$(wc -l < $(BAD_DIR)/cac_diode_missing.v) )); \
+	if [ $$removed -ne 1 ]; then echo "$@: cannot make the bad netlist, $$removed lines removed"; exit 1; fi
+	@diode=$$(grep -m1 -o '^ *sg13g2_antennanp [^ ]*' $(HANDOFF_DIR)/cac.v | awk '{ print $$2 }'); \
+	spef=$(HANDOFF_DIR)/cac_slow_1p08V_125C.spef; \
+	index=$$(grep -m1 -E "^\*[0-9]+ $$diode$$" $$spef | cut -d' ' -f1); \
+	if [ -z "$$index" ]; then echo "$@: cannot make the bad parasitics, no $$diode in $$spef"; exit 1; fi; \
+	grep -v -F "$$index:" $$spef > $(BAD_SPEF_DIR)/cac_slow_1p08V_125C.spef || true; \
+	for corner in $(filter-out slow_1p08V_125C,$(CORNERS)); do \
+	    ln -sf $(HANDOFF_DIR)/cac_$$corner.spef $(BAD_SPEF_DIR)/cac_$$corner.spef; done; \
+	removed=$$(( $$(wc -l < $$spef) - $$(wc -l < $(BAD_SPEF_DIR)/cac_slow_1p08V_125C.spef) )); \
+	if [ $$removed -lt 2 ]; then echo "$@: cannot make the bad parasitics, $$removed lines removed"; exit 1; fi
+	@bad=0; \
+	$(call expect_fail,diode-missing,$(MAKE) --no-print-directory -f $(ROOT)/flow/handoff.mk handoff-check \
+	    NETLIST_FILE=$(BAD_DIR)/cac_diode_missing.v CHECK_LOGS=$(BAD_DIR)/diode-missing CHECK_SESSIONS=views,FAIL: cac_.*spef: .*not found); \
+	$(call expect_fail,diode-unannotated,$(MAKE) --no-print-directory -f $(ROOT)/flow/handoff.mk handoff-check \
+	    SPEF_DIR=$(BAD_SPEF_DIR) CHECK_LOGS=$(BAD_DIR)/diode-unannotated CHECK_SESSIONS=views,FAIL: cac_slow.*spef: .* has no parasitics); \
+	exit $$bad
+
+# Abstracts of both revisions
+# The final revision keeps the base's outline and pins, so both abstracts
+# must agree in size, pin names, directions and shapes.
+LEF_BASE ?= $(HANDOFF_ROOT)/cac/cac.lef
+LEF_FINAL ?= $(HANDOFF_ROOT)/cac_final/cac.lef
+
+handoff-lef-compare:
+	python3 $(ROOT)/scripts/compare_lef.py $(LEF_BASE) $(LEF_FINAL)
+
+# The pin table of the integration notes, written by scripts/handoff_pins.py
+handoff-pins:
+	python3 $(ROOT)/scripts/handoff_pins.py $(LEF_BASE) --check $(ROOT)/doc/integration.rst
+
+# The base's abstract with the shape of pix_in_valid moved by one track, 0.42 um,
+# for the comparison and for the pin table
+handoff-lef-compare-bad:
+	@mkdir -p $(BAD_DIR)
+	@awk '/^  PIN pix_in_valid$$/ { pin = 1 } /^  END pix_in_valid$$/ { pin = 0 } \
+	    pin && !moved && $$1 == "RECT" { printf "        RECT  %s %.3f %s %.3f ;\n", $$2, $$3 + 0.42, $$4, $$5 + 0.42; moved = 1; next } \
+	    { print } END { exit !moved }' $(LEF_BASE) > $(BAD_DIR)/cac_pin_moved.lef \
+	    || { echo "$@: cannot make the bad abstract from $(LEF_BASE)"; exit 1; }
+	@bad=0; \
+	$(call expect_fail,pin-moved,python3 $(ROOT)/scripts/compare_lef.py $(LEF_BASE) $(BAD_DIR)/cac_pin_moved.lef,FAIL pix_in_valid); \
+	$(call expect_fail,pin-table,python3 $(ROOT)/scripts/handoff_pins.py $(BAD_DIR)/cac_pin_moved.lef \
+	    --check $(ROOT)/doc/integration.rst,FAIL handoff_pins: the pin table); \
+	exit $$bad
+
+# Report excerpts of a sign-off run and the views, for the integrator
+SIGNOFF_DIR ?= $(ROOT)/build/signoff/$(BUILD_NAME)
+COMMIT ?=
+EXCERPTS ?= $(ROOT)/doc/handoff/$(BUILD_NAME).rst
+
+handoff-excerpts:
+	@if [ -z "$(COMMIT)" ]; then echo "$@: give COMMIT, the commit that the sign-off run built"; exit 1; fi
+	python3 $(ROOT)/scripts/handoff_excerpts.py --signoff $(SIGNOFF_DIR) --handoff $(HANDOFF_DIR) \
+	    --commit $(COMMIT) --name $(BUILD_NAME) --out $(EXCERPTS)
+
+# A copy of the run in links, once without the shift mode's fast hold report
+# and once with a VSS report that lacks its worst drop
+BAD_SIGNOFF_DIR = $(BAD_DIR)/signoff
+EXCERPTS_BAD = python3 $(ROOT)/scripts/handoff_excerpts.py --signoff $(BAD_SIGNOFF_DIR) --handoff $(HANDOFF_DIR) \
+	--commit 0000000 --name $(BUILD_NAME) --out $(BAD_DIR)/excerpts.rst
+
+handoff-excerpts-bad:
+	@mkdir -p $(BAD_DIR)
+	@rm -rf $(BAD_SIGNOFF_DIR)
+	@cp -rs $(abspath $(SIGNOFF_DIR)) $(BAD_SIGNOFF_DIR)
+	@rm $(BAD_SIGNOFF_DIR)/timing/shift/fast_1p32V_m40C/hold.rpt
+	@bad=0; \
+	$(call expect_fail,report-missing,$(EXCERPTS_BAD),FAIL: cannot read .*shift/fast_1p32V_m40C/hold.rpt); \
+	ln -s $(abspath $(SIGNOFF_DIR))/timing/shift/fast_1p32V_m40C/hold.rpt \
+	    $(BAD_SIGNOFF_DIR)/timing/shift/fast_1p32V_m40C/hold.rpt; \
+	grep -v '^Worstcase IR drop' $(abspath $(SIGNOFF_DIR))/ir/VSS.log > $(BAD_SIGNOFF_DIR)/ir/VSS.log.cut; \
+	mv -f $(BAD_SIGNOFF_DIR)/ir/VSS.log.cut $(BAD_SIGNOFF_DIR)/ir/VSS.log; \
+	$(call expect_fail,drop-unparsed,$(EXCERPTS_BAD),FAIL: .*VSS.log: no line Worstcase IR drop); \
+	exit $$bad

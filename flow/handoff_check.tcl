@@ -8,6 +8,11 @@ proc fail {message} {
     incr ::failures
 }
 
+proc finish {} {
+    puts "$::failures failures"
+    exit [expr {$::failures > 0}]
+}
+
 # Netlist
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
@@ -15,13 +20,15 @@ foreach lef $::env(LEF_FILES) {
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-read_verilog $views/cac.v
+set netlist $::env(NETLIST_FILE)
+read_verilog $netlist
 link_design cac
 set ports {}
 foreach port [get_ports *] {
     dict set ports [get_full_name $port] [get_property $port direction]
 }
-puts "cac.v: [dict size $ports] ports"
+set diodes [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
+puts "cac.v: [dict size $ports] ports, [llength [get_cells *]] cells, $diodes antenna diodes"
 
 # Mode constraints
 # check_setup may show only what a mode means to leave open: the reset ports,
@@ -37,10 +44,6 @@ if {[info exists ::env(SDC_FILE)]} {
         lappend intended "unconstrained endpoints" {^reg_wdata\[(2[1-35-9]|3[01])\]$|/SCD$}
     }
 
-    # The parasitics name the 1,057 antenna diodes, which the netlist leaves
-    # out like every other cell without function. Their pins add 1 fF each.
-    suppress_message STA 1648
-    suppress_message STA 1650
     read_spef $views/cac_slow_1p08V_125C.spef
     read_sdc $::env(SDC_FILE)
     with_output_to_variable report {check_setup -verbose}
@@ -65,8 +68,67 @@ if {[info exists ::env(SDC_FILE)]} {
     }
     report_worst_slack -max
     report_worst_slack -min
-    puts "$failures failures"
-    exit $failures
+    finish
+}
+
+# Netlist and parasitics
+# Both must hold the same instances. A cell of the parasitics that the
+# netlist lacks shows as a warning of read_spef, a cell of the netlist that
+# the parasitics lack as a driver whose loads are annotated in part. A driver
+# without parasitics is right only where its net has no load, as the SRAMs'
+# unused read data bits.
+set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : $views}]
+foreach corner $::env(CORNERS) {
+    set spef cac_$corner.spef
+    tee -quiet -variable spef_log [list read_spef -name $corner $spef_dir/$spef]
+    set warnings [lsearch -all -inline -regexp [split $spef_log \n] {(?i)warning|error}]
+    foreach line [lrange $warnings 0 9] {
+        fail "$spef: [regsub {^.*?\] } $line {}]"
+    }
+    if {[llength $warnings] > 10} {
+        fail "$spef: [expr {[llength $warnings] - 10}] more warnings"
+    }
+
+    tee -quiet -variable annotation [list report_parasitic_annotation -name $corner -report_unannotated]
+    set kind ""
+    set counts {}
+    set listed {}
+    set dangling 0
+    set unannotated 0
+    foreach line [split $annotation \n] {
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            dict set counts $kind $count
+            dict set listed $kind 0
+        } elseif {[regexp {^ (\S+)$} $line -> name] && $kind ne ""} {
+            dict incr listed $kind
+            set pin [get_pins -quiet $name]
+            set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+            set loads 0
+            if {$net ne ""} {
+                set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+            }
+            if {$kind eq "unannotated" && $net ne "" && $loads == 0} {
+                incr dangling
+            } else {
+                fail "$spef: $kind driver $name"
+                incr unannotated
+            }
+        } elseif {[regexp {^  (\S+)$} $line -> name] && $kind eq "partially unannotated"} {
+            fail "$spef: $name has no parasitics"
+        } elseif {[string trim $line] ne ""} {
+            fail "$spef: unparsed line of the annotation report: $line"
+        }
+    }
+    foreach kind {unannotated "partially unannotated"} {
+        if {![dict exists $counts $kind]} {
+            fail "$spef: no count of $kind drivers"
+        } elseif {[dict get $counts $kind] != [dict get $listed $kind]} {
+            fail "$spef: [dict get $counts $kind] $kind drivers, [dict get $listed $kind] listed"
+        }
+    }
+    puts "$spef: [llength $warnings] warnings, $unannotated drivers without their parasitics,\
+        $dangling drivers without a load and without parasitics"
 }
 
 # Abstract
@@ -106,6 +168,9 @@ foreach mterm [$master getMTerms] {
         }
         default {
             lappend signal_pins $name
+            if {"TopMetal2" in $layers} {
+                fail "cac.lef: $name is on TopMetal2"
+            }
         }
     }
 }
@@ -126,48 +191,96 @@ foreach name {VDD VSS} {
     }
 }
 
-# Timing views
-foreach corner $::env(CORNERS) {
-    set library cac_$corner
-    read_liberty $views/$library.lib
-    set cell [get_lib_cells -quiet $library/cac]
-    if {$cell eq ""} {
-        fail "$library.lib: no cell cac"
-        continue
+# Obstructions
+# Metal1 to Metal5 are closed over the block but for a band of 2 um along the
+# edge, TopMetal1 carries only the grid's pins and TopMetal2 belongs to the chip.
+set obstructed {}
+foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if {![dict exists $obstructed $layer]} {
+        dict set obstructed $layer 0.0
     }
-    set missing 0
-    dict for {name direction} $ports {
-        set pin [get_lib_pins -quiet $library/cac/$name]
-        if {$pin eq ""} {
-            fail "$library.lib: no pin $name"
-            incr missing
-        } elseif {[get_property $pin direction] ne $direction} {
-            fail "$library.lib: $name is [get_property $pin direction], in cac.v $direction"
-        }
+    dict set obstructed $layer [expr {[dict get $obstructed $layer] + double([$box getDX]) * [$box getDY] / $micron / $micron}]
+}
+puts "cac.lef: obstructions on [dict keys $obstructed]"
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    if {![dict exists $obstructed $layer]} {
+        fail "cac.lef: no obstruction on $layer"
+    } elseif {[dict get $obstructed $layer] < 0.99 * $width * $height} {
+        fail [format "cac.lef: the obstructions on %s cover %.1f%% of the block" $layer \
+            [expr {100.0 * [dict get $obstructed $layer] / ($width * $height)}]]
     }
-    foreach name {clk_pix clk_reg} {
-        if {![get_property [get_lib_pins $library/cac/$name] is_clock]} {
-            fail "$library.lib: $name is no clock"
-        }
+}
+foreach layer [dict keys $obstructed] {
+    if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+        fail "cac.lef: obstruction on $layer"
     }
-    set roles {}
-    foreach arcs [$cell timing_arc_sets] {
-        set role [$arcs role]
-        if {[$arcs to] ne "NULL"} {
-            dict set roles $role [[$arcs to] name] 1
-        }
-    }
-    foreach role {setup hold {Reg Clk to Q}} {
-        if {![dict exists $roles $role]} {
-            fail "$library.lib: no $role arc"
-            dict set roles $role {}
-        }
-    }
-    puts [format "%s.lib: %d of %d ports, setup at %d pins, hold at %d, clock to output at %d" \
-        $library [expr {[dict size $ports] - $missing}] [dict size $ports] \
-        [dict size [dict get $roles setup]] [dict size [dict get $roles hold]] \
-        [dict size [dict get $roles {Reg Clk to Q}]]]
 }
 
-puts "$failures failures"
-exit $failures
+# Timing views
+# Both modes at every corner. The shift views must time the chains at the
+# ports: setup and hold at each scan input, clock to output at each scan
+# output.
+foreach mode {func shift} {
+    foreach corner $::env(CORNERS) {
+        set library [expr {$mode eq "func" ? "cac_$corner" : "cac_${mode}_$corner"}]
+        if {![file exists $views/$library.lib]} {
+            fail "$library.lib is missing"
+            continue
+        }
+        read_liberty $views/$library.lib
+        set cell [get_lib_cells -quiet $library/cac]
+        if {$cell eq ""} {
+            fail "$library.lib: no cell cac"
+            continue
+        }
+        set missing 0
+        dict for {name direction} $ports {
+            set pin [get_lib_pins -quiet $library/cac/$name]
+            if {$pin eq ""} {
+                fail "$library.lib: no pin $name"
+                incr missing
+            } elseif {[get_property $pin direction] ne $direction} {
+                fail "$library.lib: $name is [get_property $pin direction], in cac.v $direction"
+            }
+        }
+        foreach name {clk_pix clk_reg} {
+            if {![get_property [get_lib_pins $library/cac/$name] is_clock]} {
+                fail "$library.lib: $name is no clock"
+            }
+        }
+        set roles {}
+        foreach role {setup hold {Reg Clk to Q}} {
+            dict set roles $role {}
+        }
+        foreach arcs [$cell timing_arc_sets] {
+            set role [$arcs role]
+            if {[$arcs to] ne "NULL"} {
+                dict set roles $role [[$arcs to] name] 1
+            }
+        }
+        foreach role {setup hold {Reg Clk to Q}} {
+            if {[dict size [dict get $roles $role]] == 0} {
+                fail "$library.lib: no $role arc"
+            }
+        }
+        if {$mode eq "shift"} {
+            for {set chain 0} {$chain < 8} {incr chain} {
+                foreach role {setup hold} {
+                    if {![dict exists $roles $role "scan_in\[$chain\]"]} {
+                        fail "$library.lib: no $role arc at scan_in\[$chain\]"
+                    }
+                }
+                if {![dict exists $roles {Reg Clk to Q} "scan_out\[$chain\]"]} {
+                    fail "$library.lib: no clock to output arc at scan_out\[$chain\]"
+                }
+            }
+        }
+        puts [format "%s.lib: %d of %d ports, setup at %d pins, hold at %d, clock to output at %d" \
+            $library [expr {[dict size $ports] - $missing}] [dict size $ports] \
+            [dict size [dict get $roles setup]] [dict size [dict get $roles hold]] \
+            [dict size [dict get $roles {Reg Clk to Q}]]]
+    }
+}
+
+finish
