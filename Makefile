@@ -89,7 +89,7 @@ ci: final-source
 signoff-revision: layout check-floorplan
 	python3 scripts/power_sources.py --def $(LAYOUT_DIR)/final.def --out build/power_sources_$(BUILD_NAME).toml
 	diff -q signoff/power_sources.toml build/power_sources_$(BUILD_NAME).toml
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/$(BUILD_NAME) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j 7 --out build/signoff/$(BUILD_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
 # The whole sign-off from a clean checkout, both revisions. With make -j 2 the

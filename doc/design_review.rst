@@ -6,7 +6,9 @@ later from the requirements and the plan alone. Each row gives the failing case 
 review showed, its severity, the fix now in the specification, and the bench run or
 layout run that covers it. Bench runs are named by their plusargs (``test=vote``). A row
 stays open until its test or run exists and passes. Results are those of commit 9442d95
-for the bench and of runs route-04 and signoff-01 for the layout.
+for the bench and of runs route-04 and signoff-01 for the layout. The final revision's
+part of the plan was reviewed the same way, from the requirements and the plan alone,
+while its first RTL was written, and the RTL took in its findings (rows 29 to 35).
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +114,7 @@ for the bench and of runs route-04 and signoff-01 for the layout.
      - serious
      - Only bypass exempts a pixel. Desaturation is qualified by an edge test and the
        confidence.
-     - final revision, not built yet
+     - final revision, ``test=desat`` (a low-confidence edge where the vote keeps none)
    * - 15
      - ``rst_reg_n`` asserted while the pixel domain captures the held set tears the set
        or makes its flops metastable, however long the reset.
@@ -193,3 +195,50 @@ for the bench and of runs route-04 and signoff-01 for the layout.
      - Counted at the first synthesis and placement.
      - signoff-01: 36,279 placed cells against 27,228 synthesized, with 953 hold cells,
        1,188 clock buffers and a 700-buffer scan enable tree
+   * - 29
+     - Final revision. With the edge test on the normalized score N at a fixed 32, noise
+       of two codes in a dark channel of a flat red area (600, 40, 20) gives N(B) of 61,
+       so the whole area is taken for an edge and leaves as (320, 40, 30).
+     - serious
+     - The edge test compares the raw activity S with the new ``ACTIVITY`` field of
+       ``DESAT_THRESHOLD`` (reset 512). That noise gives S of about 90, a real step 2000.
+     - final revision, ``test=desat`` (noisy flat area unchanged, step desaturated)
+   * - 30
+     - Final revision. The bypass flag was carried in registers that are gated in bypass,
+       so the first bypass frame after a desaturating frame met a stale decision and
+       stale products, and a red value of 20 wrapped to 994.
+     - serious
+     - The bypass flag travels with the pass flag and is never gated, and only the
+       pixel's own decision selects its products.
+     - final revision, ``test=desat`` (bypass frame after a desaturating one)
+   * - 31
+     - Final revision. With the confidence forced to 0 at column 0, every edge pixel in
+       column 0 was desaturated, although the vote there was forced, not undecided.
+     - lesser
+     - Column 0 takes the lead computed with no previous choice.
+     - final revision, ``test=desat`` (edges that cross column 0)
+   * - 32
+     - The plan did not say how the frozen base still builds once the final revision
+       changes the vote, registers and top.
+     - lesser
+     - The final revision is a patch applied to copies of the frozen files (plan, RTL
+       freeze), and ``make signoff`` builds and signs off both.
+     - ``test=regs`` of the base (0x2C and 0x30 reserved), ``test=desat_regs`` of the
+       final
+   * - 33
+     - The interface said the new registers apply from the first start of frame after a
+       commit, which contradicts the free order of a commit that meets a start of frame.
+     - lesser
+     - They are adopted like every other setting (interface, Commit).
+     - final revision, ``test=desat_regs`` (commit in mid-frame)
+   * - 34
+     - The ``ID`` row gave only the base's value.
+     - lesser
+     - Both values are given.
+     - ``test=regs`` of both revisions
+   * - 35
+     - The die is 1913.28 by 1205.82 um, an aspect of 1.587, while the core is 1.600.
+     - lesser
+     - None. The outline was frozen at RTL freeze with the core at 1.6 and the die
+       margins of whole tracks and rows around it, and the final revision must keep it.
+     - floorplan check (core aspect 1.6001)
