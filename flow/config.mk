@@ -51,7 +51,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Regions hold the datapath in the pixel band and each SRAM's registers in
+# front of its pins during global placement, and are lifted after it.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -71,6 +74,8 @@ export SLEW_MARGIN = 10
 # distance is given: at 160 um the tree builder put repeater chains 20 to
 # 31 buffers deep between the south pins and the sinks (2.8 ns of latency),
 # where its own spacing gives 6 to 15 levels with every fanout at 8 or less.
+# The SRAM clock pins stay off the tree and get a branch of their own
+# (sram_clock.tcl), two fanouts at each level.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -89,6 +94,12 @@ export OR_SEED = 7
 # Fill without decap cells, which break rule M1.b of the kit's deck
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# Metal fill
+# The ECO fills after its own routing, so the finish stage leaves metal fill
+# out. TopMetal1 and TopMetal2 get none, as the chip fills them.
+export USE_FILL = 0
+export CAC_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+
 # Stage inputs
 # The flow knows only some of its hook scripts as inputs, so the rest are
 # listed here to have a changed hook redo its stage and the ones after it.
@@ -96,7 +107,8 @@ FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIAN
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
   $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_enable.tcl $(LAYER_PARASITICS_FILE) \
+  $(FLOW_DIR)/sram_clock.tcl \
   $(FLOW_DIR)/port_buffers.tcl $(wildcard $(ROOT_DIR)/constraints/*.sdc)
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/macro_antennas.tcl

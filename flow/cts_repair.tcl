@@ -1,7 +1,11 @@
-# Timing repair on the built clock tree
-# The SDC is sourced once more now that the tree exists, so that the port
-# delays count from the registers' mean clock arrival. It can be sourced
-# only this once, because a delay that has a reference pin is not replaced.
+# SRAM clock branch and timing repair on the built clock tree
+# The branch goes in first, so that the SDC below sees the whole tree. The SDC
+# is sourced once more now that the tree exists, so that the port delays
+# count from the registers' mean clock arrival. It can be sourced only this
+# once, because a delay that has a reference pin is not replaced.
+
+attach_sram_clocks
+detailed_placement
 
 set ::clock_tree_built 1
 source $::env(CAC_SDC_FILE)
@@ -18,6 +22,7 @@ report_checks -path_delay max -fields {slew cap fanout}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_sram_clock "tree as built"
 
 # Repair
 repair_timing_helper
@@ -29,3 +34,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+report_sram_clock "after repair"

@@ -115,6 +115,85 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Metal fill
+# Fill goes in after the ECO's own routing, so that no new cell or wire
+# meets it. The kit's rules are cut down to the layers of CAC_FILL_LAYERS,
+# since TopMetal1 and TopMetal2 are filled with the chip's grid.
+set fill_source [open $::env(FILL_CONFIG)]
+set fill_rules [read $fill_source]
+close $fill_source
+set fill_layers [regexp -all -inline {"(\w+)"\s*:\s*\{\s*"layer"} $fill_rules]
+foreach {match layer} $fill_layers {
+    if {$layer ni $::env(CAC_FILL_LAYERS)} {
+        regsub ",?\\s*\"$layer\"\\s*:\\s*\\{\[^{}\]*\\{\[^{}\]*\\}\\s*\\}" $fill_rules {} fill_rules
+    }
+}
+foreach layer $::env(CAC_FILL_LAYERS) {
+    if {![regexp "\"$layer\"\\s*:" $fill_rules]} {
+        error "ECO: the fill rules have no entry for $layer"
+    }
+}
+if {[regexp {\{\s*,} $fill_rules]} {
+    error "ECO: the fill rules were cut wrongly"
+}
+set fill_file $::env(RESULTS_DIR)/7_eco_fill.json
+set fill_output [open $fill_file w]
+puts $fill_output $fill_rules
+close $fill_output
+
+# The whole die is filled, not only the core: without the margin Metal1 and
+# Metal4 stayed under the kit's global density and three windows of Metal2
+# in the east under its local one.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+density_fill -rules $fill_file -area [lmap coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {double($coordinate) / $dbu}
+}]
+
+# The SRAMs' abstract has no Metal5, so the fill covers them on that layer.
+# Every fill shape within 1 um of a macro is taken out again.
+set keep_out [expr {round(1.0 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
+    }
+}
+set fill_count [dict create]
+set fill_area [dict create]
+set removed 0
+foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    set inside 0
+    foreach box $macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$rect xMax] > $x1 && [$rect xMin] < $x2 && [$rect yMax] > $y1 && [$rect yMin] < $y2} {
+            set inside 1
+            break
+        }
+    }
+    if {$inside} {
+        odb::dbFill_destroy $fill
+        incr removed
+        continue
+    }
+    set layer [[$fill getTechLayer] getName]
+    dict incr fill_count $layer
+    set area [expr {double([$rect dx]) * [$rect dy] / $dbu / $dbu}]
+    if {[dict exists $fill_area $layer]} {
+        set area [expr {$area + [dict get $fill_area $layer]}]
+    }
+    dict set fill_area $layer $area
+}
+set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+puts "ECO: $removed fill shapes over the SRAMs removed"
+dict for {layer count} $fill_count {
+    puts [format "ECO: fill on %s, %d shapes, %.0f um2, %.1f%% of the die" $layer $count \
+        [dict get $fill_area $layer] [expr {100.0 * [dict get $fill_area $layer] / $die_area}]]
+}
+
 # Results
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches. As in the finish stage, the DEF leaves out the routing
@@ -133,4 +212,6 @@ report_state "after the ECO" $report
 report_clock_skew >> $report
 report_clock_latency >> $report
 report_design_area >> $report
+source [file join [file dirname [info script]] sram_clock.tcl]
+report_sram_clock "after the ECO"
 puts "ECO report: $report"
