@@ -462,6 +462,25 @@ work flows east. Vote, transfer filter and output register fill the east part of
 core next to the output pins, and the register file sits in the north-east corner under
 the register pins. ``clk_pix`` enters on the south edge at the foot of the column gap.
 
+Placement keeps this order by regions during global placement. The window, the three
+sharpness lanes and the low-pass filters are held in the pixel band, which ends at the
+bank's east edge, and each SRAM's capture, address and write-data registers are held in
+a strip about 38 um deep in front of its pins. Without them the placer spread sharpness
+logic into the channels and pulled capture registers hundreds of microns away from
+their SRAM, so the window's nets went round the SRAM rows and overflowed the channels'
+mouths at global routing. The regions are lifted after global placement, so that
+repair and clock buffers go where the timing needs them.
+
+The SRAM clock pins hang on a branch of their own from the ``clk_pix`` port, three
+levels of two, built after the register tree and marked dont_touch. Their clock must
+arrive about 1 ns before that of the registers around them. The SRAM's clock-to-output
+leaves only about 1.1 ns of the period for the capture register, which an early SRAM
+clock widens, and its inputs need up to 1.4 ns of hold at the slow corner, which an
+early SRAM clock shrinks, while their setup has over 6 ns to spare. The branch is
+shorter than the register tree's 8 to 11 levels, which gives that lead by construction,
+and the flow prints the lead of every SRAM over its capture registers after the tree,
+its repair and the ECO.
+
 Signals route on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5 and
 TopMetal1, and every SRAM gets a Metal5 VDD strap in its pin-side band, where VDD!
 reaches Metal4 only in short stubs, and VDD and VSS straps over its array.
