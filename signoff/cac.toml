@@ -8,6 +8,10 @@ synth = "build/synth/cac.v"
 def = "build/flow/cac/final.def"
 gds = "build/flow/cac/final.gds"
 
+# The kit's density rules on the filled GDS
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -14,6 +14,10 @@ gds = "build/flow/cac_final/final.gds"
 start = "build/flow/cac/final.def"
 keep = ["pins", "pin_order", "outline"]
 
+# The kit's density rules on the filled GDS
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -48,7 +52,7 @@ from = ["u_cfg_sync.held_enable", "u_cfg_sync.held_bypass", "u_cfg_sync.held_lin
         "u_cfg_sync.held_frame_height", "u_cfg_sync.held_gain_r", "u_cfg_sync.held_gain_g",
         "u_cfg_sync.held_gain_b", "u_cfg_sync.held_vote_margin", "u_cfg_sync.held_vote_hysteresis",
         "u_cfg_sync.held_brightness_floor", "u_cfg_sync.held_desat_threshold",
-        "u_cfg_sync.held_desat_gain"]
+        "u_cfg_sync.held_desat_activity", "u_cfg_sync.held_desat_gain"]
 reason = "the held set stays unchanged while the offer is up; the pixel domain loads it only on its synchronized offer"
 
 [[crossing]]
