@@ -118,3 +118,23 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      - 0
      - 605,344
      - :doc:`signoff-03-handoff`
+   * - syn-02
+     - 8baa193 + patch
+     - synthesis of the final revision, three versions
+     - +0.21
+     -
+     -
+     -
+     -
+     - 480,136
+     - :doc:`syn-02-final`
+   * - place-02
+     - on 8baa193 (flow scripts of 5ae310b)
+     - base and final to GDS with regions, SRAM clock branch, fill; sign-off slack, DRC
+     - +0.882 (final +0.954)
+     - 0.00
+     - +0.082 (final +0.069)
+     - 0 (final 2 edges, none short)
+     - density only
+     -
+     - :doc:`place-02-band-clock-fill`
