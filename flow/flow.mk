@@ -22,8 +22,10 @@ LOGS = $(WORK_HOME)/logs/ihp-sg13g2/cac/$(REVISION)
 OUT = $(WORK_HOME)/$(BUILD_NAME)
 
 # The stock flow, with the netlist and SDC copied in as its synthesis results.
-# The -o options keep it from trying to synthesize them again.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+# The -o options keep it from trying to synthesize them again. It runs one
+# job at a time even under make -j, because some of its stage files have no
+# rule of their own and a parallel make stops on them.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc

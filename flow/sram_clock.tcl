@@ -82,7 +82,7 @@ proc attach_sram_clocks {} {
         set index 0
         foreach group [sram_clock_clusters $loads 2] {
             set name sram_clock_${level}_$index
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             $net setSigType CLOCK
             [$buffer findITerm X] connect $net
