@@ -114,7 +114,8 @@ while its first RTL was written, and the RTL took in its findings (rows 29 to 35
      - serious
      - Only bypass exempts a pixel. Desaturation is qualified by an edge test and the
        confidence.
-     - final revision, ``test=desat`` (a low-confidence edge where the vote keeps none)
+     - final revision, ``test=desat`` (a low-confidence edge where the vote keeps none),
+       passes
    * - 15
      - ``rst_reg_n`` asserted while the pixel domain captures the held set tears the set
        or makes its flops metastable, however long the reset.
@@ -202,7 +203,8 @@ while its first RTL was written, and the RTL took in its findings (rows 29 to 35
      - serious
      - The edge test compares the raw activity S with the new ``ACTIVITY`` field of
        ``DESAT_THRESHOLD`` (reset 512). That noise gives S of about 90, a real step 2000.
-     - final revision, ``test=desat`` (noisy flat area unchanged, step desaturated)
+     - final revision, ``test=desat`` (noisy flat area unchanged, step desaturated,
+       ``ACTIVITY`` at the largest activity and one above), passes
    * - 30
      - Final revision. The bypass flag was carried in registers that are gated in bypass,
        so the first bypass frame after a desaturating frame met a stale decision and
@@ -210,13 +212,14 @@ while its first RTL was written, and the RTL took in its findings (rows 29 to 35
      - serious
      - The bypass flag travels with the pass flag and is never gated, and only the
        pixel's own decision selects its products.
-     - final revision, ``test=desat`` (bypass frame after a desaturating one)
+     - final revision, ``test=desat`` (bypass frame after a desaturating one), passes
    * - 31
      - Final revision. With the confidence forced to 0 at column 0, every edge pixel in
        column 0 was desaturated, although the vote there was forced, not undecided.
      - lesser
      - Column 0 takes the lead computed with no previous choice.
-     - final revision, ``test=desat`` (edges that cross column 0)
+     - final revision, ``test=desat`` (a step across column 0 at ``CONFIDENCE`` just
+       under and at its unbiased lead), passes
    * - 32
      - The plan did not say how the frozen base still builds once the final revision
        changes the vote, registers and top.
@@ -224,18 +227,19 @@ while its first RTL was written, and the RTL took in its findings (rows 29 to 35
      - The final revision is a patch applied to copies of the frozen files (plan, RTL
        freeze), and ``make signoff`` builds and signs off both.
      - ``test=regs`` of the base (0x2C and 0x30 reserved), ``test=desat_regs`` of the
-       final
+       final, both pass
    * - 33
      - The interface said the new registers apply from the first start of frame after a
        commit, which contradicts the free order of a commit that meets a start of frame.
      - lesser
      - They are adopted like every other setting (interface, Commit).
-     - final revision, ``test=desat_regs`` (commit in mid-frame)
+     - final revision, ``test=desat_regs`` (commits in mid-frame of every field),
+       passes
    * - 34
      - The ``ID`` row gave only the base's value.
      - lesser
      - Both values are given.
-     - ``test=regs`` of both revisions
+     - ``test=regs`` of both revisions, passes
    * - 35
      - The die is 1913.28 by 1205.82 um, an aspect of 1.587, while the core is 1.600.
      - lesser
