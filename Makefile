@@ -115,7 +115,7 @@ signoff: signoff-base signoff-final
 handoff-revision: layout
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check handoff-check-bad
 
-handoff: final-source
+handoff: layout-base layout-final
 	$(MAKE) --no-print-directory handoff-revision REVISION=base
 	$(MAKE) --no-print-directory handoff-revision REVISION=final
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-lef-compare handoff-lef-compare-bad handoff-pins

@@ -447,7 +447,9 @@ the scan-inserted base netlist over the core area less the macros' area, and it 
 The eight SRAMs are 784.48 um by 191.34 um, 1.20 mm2 together. The core is sized from
 the first synthesis so that the cells fill half of what the macros leave. The final
 revision keeps that outline, the pin positions and the macro placement exactly, and its
-standard cells may be placed anew. Its scan-inserted netlist is expected to fill about
+standard cells may be placed anew. The pins of both revisions are placed from a list
+written from the signed-off base layout at RTL freeze, since the pin placer would
+otherwise move them inside their regions with every new netlist. Its scan-inserted netlist is expected to fill about
 54% of the same area, and the floorplan check holds it to 52% to 56%.
 
 The SRAMs keep orientations R0 and MX so that Metal5 straps cross their Metal4 supply

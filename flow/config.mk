@@ -35,6 +35,8 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 # Core width and height frozen at RTL freeze: 50% utilization of the base
 # revision's scan netlist at an aspect ratio of 1.6.
 export FROZEN_CORE_SIZE = 1893.12 1183.14
+# Signal pins as the signed-off base placed them (pins.tcl)
+export FROZEN_PINS = $(FLOW_DIR)/frozen_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
@@ -106,7 +108,7 @@ export CAC_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 FLOW_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
   $(MAKE_TRACKS) $(FASTROUTE_TCL)
-$(FLOW_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FROZEN_PINS)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_enable.tcl $(LAYER_PARASITICS_FILE) \
   $(FLOW_DIR)/sram_clock.tcl \

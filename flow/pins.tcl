@@ -4,6 +4,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 
+# Frozen pins
+# From RTL freeze on, every signal pin stands exactly where the signed-off base
+# had it, in both revisions, because the placer would otherwise move pins
+# inside their regions with every new netlist. The regions below are then
+# not used.
+if {[info exists ::env(FROZEN_PINS)]} {
+    source $::env(FROZEN_PINS)
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "Pin placement: port [$bterm getName] has no frozen position"
+        }
+    }
+    return
+}
+
 # Bank outline
 # The pixel band lies between the second and third SRAM rows from the
 # south, and the column gap between the west and east columns.
