@@ -19,7 +19,7 @@ UTILIZATION_final := 54
 
 .PHONY: ci bench place layout handoff signoff early check-floorplan equivalence-placed ci-own-checks clean
 .PHONY: final-source eco-patch ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
-.PHONY: handoff-revision
+.PHONY: handoff-revision documents
 
 # Final revision's sources
 # The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
@@ -119,6 +119,17 @@ handoff: layout-base layout-final
 	$(MAKE) --no-print-directory handoff-revision REVISION=base
 	$(MAKE) --no-print-directory handoff-revision REVISION=final
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-lef-compare handoff-lef-compare-bad handoff-pins
+
+# Documents from the two sign-off runs: the change note and each revision's
+# report excerpts. RUN names the run and COMMIT the commit that it built.
+documents:
+	python3 scripts/change_note.py --commit $(COMMIT) --out doc/change_note.rst \
+	    --base-run $(RUN) --base-signoff build/signoff/cac --base-synth build/synth/cac.v \
+	    --base-placed build/flow/cac/placed --base-def build/flow/cac/final.def \
+	    --final-run $(RUN) --final-signoff build/signoff/cac_final --final-synth build/synth_final/cac.v \
+	    --final-placed build/flow/cac_final/placed --final-def build/flow/cac_final/final.def
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=base SIGNOFF_DIR=build/signoff/cac COMMIT=$(COMMIT)
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=final SIGNOFF_DIR=build/signoff/cac_final COMMIT=$(COMMIT)
 
 clean:
 	rm -rf build/final build/synth build/synth_final build/flow build/eq build/signoff build/checks \
