@@ -141,14 +141,17 @@ set fill_output [open $fill_file w]
 puts $fill_output $fill_rules
 close $fill_output
 
-# The whole die is filled, not only the core: without the margin Metal1 and
-# Metal4 stayed under the kit's global density and three windows of Metal2
-# in the east under its local one.
+# The die is filled, not only the core: without the margin Metal1 and Metal4
+# stayed under the kit's global density and three windows of Metal2 in the
+# east under its local one. A band of 2 um along the die's edge stays free,
+# because the abstract shows the layout as drawn there and the chip's wires
+# reach the pins through it.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-density_fill -rules $fill_file -area [lmap coordinate [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
-    expr {double($coordinate) / $dbu}
-}]
+set edge_band 2.0
+density_fill -rules $fill_file -area [list \
+    [expr {double([$die xMin]) / $dbu + $edge_band}] [expr {double([$die yMin]) / $dbu + $edge_band}] \
+    [expr {double([$die xMax]) / $dbu - $edge_band}] [expr {double([$die yMax]) / $dbu - $edge_band}]]
 
 # The SRAMs' abstract has no Metal5, so the fill covers them on that layer.
 # Every fill shape within 1 um of a macro is taken out again.
