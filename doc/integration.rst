@@ -143,61 +143,61 @@ abstract gives every pin's exact place.
      - 30
      - west
      - Metal3
-     - y = 522.06 to 648.90
+     - y = 522.06 to 619.50
    * - ``pix_in_eol``
      - in
      - 1
      - west
      - Metal3
-     - y = 528.78
+     - y = 535.50
    * - ``pix_in_sof``
      - in
      - 1
      - west
      - Metal3
-     - y = 533.82
+     - y = 536.34
    * - ``pix_in_valid``
      - in
      - 1
      - west
      - Metal3
-     - y = 535.50
+     - y = 537.18
    * - ``reg_wdata``
      - in
      - 32
      - north
      - Metal2
-     - x = 1770.72 to 1842.72
+     - x = 1770.72 to 1850.40
    * - ``reg_write``
      - in
      - 1
      - north
      - Metal2
      - x = 1821.60
-   * - ``reg_req``
-     - in
-     - 1
-     - north
-     - Metal2
-     - x = 1843.68
    * - ``reg_rdata``
      - out
      - 32
      - north
      - Metal2
-     - x = 1844.64 to 1882.08
+     - x = 1838.88 to 1879.20
    * - ``reg_addr``
      - in
      - 8
      - north
      - Metal2
-     - x = 1864.80 to 1871.52
+     - x = 1847.52 to 1883.04
+   * - ``reg_req``
+     - in
+     - 1
+     - north
+     - Metal2
+     - x = 1854.24
    * - ``reg_ack``
      - out
      - 1
      - north
      - Metal2
-     - x = 1883.04
+     - x = 1882.08
    * - ``pix_out_eol``
      - out
      - 1
@@ -209,7 +209,7 @@ abstract gives every pin's exact place.
      - 1
      - east
      - Metal3
-     - y = 580.86
+     - y = 522.90
    * - ``pix_out_valid``
      - out
      - 1
@@ -246,19 +246,19 @@ abstract gives every pin's exact place.
      - south
      - Metal2
      - x = 956.64
-   * - ``test_mode``
+   * - ``rst_pix_n``
      - in
      - 1
      - south
      - Metal2
      - x = 957.60
-   * - ``rst_reg_n``
+   * - ``test_mode``
      - in
      - 1
      - south
      - Metal2
      - x = 958.56
-   * - ``rst_pix_n``
+   * - ``rst_reg_n``
      - in
      - 1
      - south
