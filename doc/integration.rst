@@ -351,41 +351,50 @@ Scan test
 ---------
 
 Every flip-flop is a scan flip-flop on one of eight chains. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]`` and never changes clock. The table gives the lengths
-of the base revision from its stitching report. The final revision is stitched anew by
-the same flow, and its own stitching report gives its lengths.
+``scan_in[k]`` to ``scan_out[k]`` and never changes clock. The lengths come from each
+revision's stitching report in run release-1.0. The final revision is stitched anew by
+the same flow, so its chains are longer by the flip-flops that it adds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 24 30 30
 
    * - Chain
      - Clock
      - Flip-flops, base
+     - Flip-flops, final
    * - 0
      - ``clk_pix``
      - 648
+     - 677
    * - 1
      - ``clk_pix``
      - 648
+     - 677
    * - 2
      - ``clk_pix``
      - 648
+     - 677
    * - 3
      - ``clk_pix``
      - 648
+     - 677
    * - 4
      - ``clk_pix``
      - 648
+     - 677
    * - 5
      - ``clk_pix``
      - 648
+     - 677
    * - 6
      - ``clk_pix``
      - 649
+     - 678
    * - 7
      - ``clk_reg``
      - 281
+     - 363
 
 In functional operation the chip must hold ``test_mode`` and ``scan_en`` at 0. Both are
 static there, and the block's sign-off holds them by case analysis. ``scan_in`` then

@@ -138,3 +138,14 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      - density only
      -
      - :doc:`place-02-band-clock-fill`
+   * - release-1.0
+     - 7312729
+     - both revisions from a clean clone, sign-off, own checks, hand-off; SIGNOFF OPEN
+       on global density alone
+     - +0.882 (final +0.995)
+     - 0.00
+     - +0.082 (final +0.086)
+     - 0 before detailed routing
+     - density only
+     - 607,982 (final 636,386)
+     - :doc:`release-1.0`

@@ -4,16 +4,35 @@ cac,bench_latency_cycles,19
 cac,bench_pixels_per_clock,1
 cac,bench_workload_end_ns,362322
 cac,bench_workload_start_ns,1264
-cac,cell_area_um2,605344
+cac,cell_area_um2,607982
 cac,core_area_um2,2.23983e+06
 cac,die_area_um2,2.30707e+06
 cac,excepted_endpoints,9916
 cac,exceptions,12
-cac,hold_slack_ns,0.059728
+cac,hold_slack_ns,0.082066
 cac,max_delays_ns,8.5
 cac,period_ns,8.51
-cac,power_mw,42.3694
-cac,setup_slack_ns,0.205168
+cac,power_mw,42.4574
+cac,setup_slack_ns,0.881526
 cac,synth_cells,27205
 cac,timed_endpoints,30108
-cac,wire_length_um,2.58541e+06
+cac,wire_length_um,2.4067e+06
+cac_final,bench_cycles,42547
+cac_final,bench_latency_cycles,19
+cac_final,bench_pixels_per_clock,1
+cac_final,bench_workload_end_ns,362483
+cac_final,bench_workload_start_ns,1425
+cac_final,cell_area_um2,636386
+cac_final,core_area_um2,2.23983e+06
+cac_final,die_area_um2,2.30707e+06
+cac_final,excepted_endpoints,10558
+cac_final,exceptions,12
+cac_final,hold_slack_ns,0.085643
+cac_final,logic_growth,1.08002
+cac_final,max_delays_ns,8.5
+cac_final,period_ns,8.51
+cac_final,power_mw,44.2799
+cac_final,setup_slack_ns,0.99465
+cac_final,synth_cells,29466
+cac_final,timed_endpoints,31750
+cac_final,wire_length_um,2.48174e+06
