@@ -109,5 +109,10 @@ The SRAM clock lead is what the flow prints after the ECO. The global route of t
 had 8 tracks over capacity after its first pass, none short of real tracks, which the
 later passes and repair removed before detailed routing. The final revision's frozen
 check (pins, pin order, outline against the base's routed layout) passes, and its SRAMs
-stand where the base has them. Not run: ``signoff run --release``, which cannot pass
-while the density rows are open.
+stand where the base has them.
+
+``signoff run --release`` on the same build, for each revision, fails on the density
+rules alone, which a release does not accept as pending::
+
+    SIGNOFF FAIL cac (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF FAIL cac_final (not signed off): 29 passed; failed: drc; not applicable: lock, rebuilt, levels, faults
