@@ -6,10 +6,11 @@ import json
 import os
 import re
 import sys
-from collections import Counter, defaultdict, deque
+from collections import Counter, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_floorplan  # noqa: E402
+import handoff_excerpts  # noqa: E402
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 UNITS = ["u_regs", "u_cfg_sync", "u_frame_ctrl", "u_line_buffer", "u_window", "u_sharpness",
@@ -136,20 +137,8 @@ def cell_mix(def_path):
 
 def worst_path(path):
     """Start, end and slack of the worst path in a timing report."""
-    text = read(path)
-    worst = None
-    for block in re.split(r"(?=^Startpoint: )", text, flags=re.M)[1:]:
-        start = re.match(r"Startpoint: (\S+)", block).group(1)
-        end = re.search(r"^Endpoint: (\S+)", block, re.M)
-        slack = re.search(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)", block, re.M)
-        if not end or not slack:
-            raise Failure("%s: a path without endpoint or slack" % path)
-        value = float(slack.group(1))
-        if worst is None or value < worst[2]:
-            worst = (start, end.group(1), value)
-    if worst is None:
-        raise Failure("%s: no path" % path)
-    return worst
+    worst = min(handoff_excerpts.read_paths(path), key=lambda found: found["slack"])
+    return worst["start"], worst["end"], worst["slack"]
 
 
 def report(folder):
@@ -231,7 +220,7 @@ def main():
                           for mode in MODES for corner in CORNERS for check in ("setup", "hold")},
             }
             data[revision]["drops"] = rail_drops(data[revision]["report"])
-    except (Failure, OSError, ValueError, KeyError) as error:
+    except (Failure, handoff_excerpts.ExcerptError, OSError, ValueError, KeyError) as error:
         print("change_note: cannot write the note: %s" % error)
         return 1
 
