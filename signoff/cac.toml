@@ -8,9 +8,13 @@ synth = "build/synth/cac.v"
 def = "build/flow/cac/final.def"
 gds = "build/flow/cac/final.gds"
 
-# The kit's density rules on the filled GDS
+# The kit's density rules hold each layer to a minimum over the whole die.
+# TopMetal2 is the chip's and every layer's global figure is the chip's
+# average, so the block runs the main and extra rules without the density deck
+# and gives its figures to the chip (integration notes, Fill). Fill on Metal1
+# to Metal5 stays in the layout and in the extraction.
 [decks]
-density = true
+density = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
