@@ -12,6 +12,8 @@ MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 PATH_EXCERPTS = [("func", "slow_1p08V_125C"), ("func", "fast_1p32V_m40C"),
                  ("shift", "slow_1p08V_125C"), ("shift", "fast_1p32V_m40C")]
+# Paths given in full, every cell and net with its delay
+FULL_PATHS = [("func", "slow_1p08V_125C", "setup"), ("func", "fast_1p32V_m40C", "hold")]
 RAILS = ["VDD", "VSS"]
 
 # The reports give slack to four decimals, the figures to six.
@@ -80,6 +82,13 @@ def path_excerpt(path):
         raise ExcerptError("unparsed sum of the path from %s" % path["start"])
     closing = [line for line in lines[before[-2] + 1:slack_index + 1] if not re.match(r"^-{20,}$", line)]
     return header + ["..."] + closing
+
+
+def path_in_full(path):
+    """The path as the report prints it, up to its slack line."""
+    lines = path["lines"]
+    slack_index = next(index for index, line in enumerate(lines) if re.search(r"slack \((MET|VIOLATED)\)", line))
+    return lines[:slack_index + 1]
 
 
 def read_rail(path, rail):
@@ -183,11 +192,14 @@ def excerpts(signoff, handoff, name, commit, shown_signoff, shown_handoff):
         for check in ("setup", "hold"):
             path = worst[(mode, corner, check)]
             heading = "%s, %s, %s" % (mode, corner, check)
+            full = (mode, corner, check) in FULL_PATHS
             out += [heading, "~" * len(heading), "",
-                    "From ``%s`` to ``%s``, slack %+.4f ns (``timing/%s/%s/%s.rpt``)." % (
-                        path["start"], path["end"], path["slack"], mode, corner, check),
+                    "From ``%s`` to ``%s``, slack %+.4f ns (``timing/%s/%s/%s.rpt``%s)." % (
+                        path["start"], path["end"], path["slack"], mode, corner, check,
+                        ", in full" if full else ", header and sum"),
                     "", ".. code-block:: text", ""]
-            out += ["    " + line if line.strip() else "" for line in path_excerpt(path)]
+            lines = path_in_full(path) if full else path_excerpt(path)
+            out += ["    " + line if line.strip() else "" for line in lines]
             out.append("")
 
     # IR drop
