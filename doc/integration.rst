@@ -286,9 +286,92 @@ crossings as the only sources (``signoff/power_sources.toml``, written by
 least that densely. The budget is the block's alone. The chip's own drop down to its
 TopMetal2 comes on top of it.
 
-The block carries its own fill on Metal1 to Metal5, outside the SRAMs, which keep the
-kit's own layout. The chip fills TopMetal1 and TopMetal2 over the block, and its
-TopMetal1 fill must keep clear of our straps.
+Fill
+----
+
+The block carries its own fill on Metal1 to Metal5 everywhere except over the SRAMs,
+whose layout is the kit's, and in a band of 2 um along the die's edge. The parasitics of
+the hand-off include this fill.
+
+The kit's density deck has two kinds of rule. Window rules bound each layer's density
+in every 800 by 800 um window, stepped by 400 um, and global rules bound it over the
+whole chip. The global rules belong to the chip. TopMetal2 is the chip's layer and is
+empty in the block, and every other layer's global figure is the chip's average, of
+which this block is one part. The block's sign-off therefore runs the kit's main and
+extra rule decks but not the density deck. The deck was last run on both revisions in
+run release-1.0-rc1 (commit 7312729), whose layouts are the release's. Every window rule
+passed there, and the global figures were as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16
+
+   * - Layer
+     - Global rule
+     - Base
+     - Final
+   * - Activ
+     - 35% to 55%
+     - 33.08%
+     - 33.26%
+   * - GatPoly
+     - at least 15%
+     - 18.88%
+     - 18.64%
+   * - Metal1
+     - 35% to 60%
+     - 35.77%
+     - 36.13%
+   * - Metal2
+     - 35% to 60%
+     - 28.02%
+     - 28.10%
+   * - Metal3
+     - 35% to 60%
+     - 33.55%
+     - 33.72%
+   * - Metal4
+     - 35% to 60%
+     - 35.94%
+     - 35.88%
+   * - Metal5
+     - 35% to 60%
+     - 30.30%
+     - 29.72%
+   * - TopMetal1
+     - 25% to 70%
+     - 10.52%
+     - 10.52%
+   * - TopMetal2
+     - 25% to 70%
+     - 0.00%
+     - 0.00%
+
+The SRAMs cover 52% of the die, which is why Metal2, Metal3, Metal5 and Activ stay
+under the chip's minimum inside the block. The chip's fill may go in these places:
+
+* TopMetal2 anywhere over the block.
+* TopMetal1 in the gaps of 13.48 um between neighbouring straps of ours (section
+  Power), with the kit's spacing to each strap. The straps are the block's VDD and VSS
+  pins.
+* Metal5 over the SRAMs between our straps, where the chip's rules allow fill over the
+  SRAMs. The SRAMs' abstract obstructs Metal1 to Metal4 only.
+* Activ and GatPoly only where no cell stands: the band of about 10 um between the
+  core's edge and the die's edge, and the halo of 10 um around each SRAM, where the
+  rows are cut.
+
+Nothing else may be added inside the outline. Every site of every row holds a cell
+(filler cells included), Metal1 to Metal4 over the SRAMs are the kit's, and the rest of
+Metal1 to Metal5 is already filled by the block.
+
+To measure the density again, run the kit's density deck on the hand-off GDS, or on the
+chip's GDS once it holds the block, with KLayout in batch mode::
+
+    klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc \
+        -rd input=build/handoff/cac/cac.gds -rd topcell=cac -rd report=density.lyrdb
+
+The log prints each layer's global density, and the report holds every rule that
+failed. On the block it takes about ten minutes.
 
 Views
 -----
@@ -414,3 +497,13 @@ period of 40 ns ahead of the next clock edge. A capture cycle (``test_mode`` = 1
 ``scan_en`` = 0) is timed by neither mode. Its data paths are those of ``func``, which
 are closed at the functional periods, so a capture at the shift rate has ample setup
 margin.
+
+Memory test
+~~~~~~~~~~~
+
+Production test does not reach the SRAMs in either revision. Their built-in self-test
+inputs (``A_BIST_EN`` and the other ``A_BIST_*`` pins) are tied to 0 inside the block
+and have no port. The address, write-data and capture registers at each SRAM are on the
+chains, but no pattern is provided that writes and reads the arrays through them, and
+no check of ours shows that such a pattern would work. The chip's test plan must cover
+the eight arrays by other means or accept them untested.

@@ -138,7 +138,7 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      - density only
      -
      - :doc:`place-02-band-clock-fill`
-   * - release-1.0
+   * - release-1.0-rc1
      - 7312729
      - both revisions from a clean clone, sign-off, own checks, hand-off; SIGNOFF OPEN
        on global density alone
@@ -148,4 +148,4 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      - 0 before detailed routing
      - density only
      - 607,982 (final 636,386)
-     - :doc:`release-1.0`
+     - :doc:`release-1.0-rc1`

@@ -1,5 +1,9 @@
-release-1.0: both revisions from a clean checkout
-=================================================
+release-1.0-rc1: both revisions from a clean checkout
+=====================================================
+
+This run was first recorded as release-1.0. It failed the release on the global density
+rules, which the configurations then left to the chip, and the release was built again
+as run release-1.0.
 
 ``make -j2 signoff handoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
 7312729 with an empty build folder. It laid out both revisions to GDS, ran the whole
