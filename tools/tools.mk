@@ -56,3 +56,37 @@ eqcheck: $(EQ_NETLIST)
 	    tools/eqcheck.sh $(TOP) $(EQ_NETLIST) $(abspath $(EQ_DIR))/$(EQ_NAME) \
 	    $(SYNTH_STAGES) $(EQ_WALL_S) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) -- $(RTL_FILES) \
 	    $(if $(WINDOW_WIDTH),-G WINDOW_WIDTH=$(WINDOW_WIDTH))
+
+# Base and final cac_vote, on the choice outputs
+VOTE_DIR := build/eq/vote
+VOTE_BAD_DIR := build/eq/vote_bad
+VOTE_WALL_S ?= 600
+VOTE_GOLDEN := rtl/cac_vote.sv rtl/cac_clock_gate.sv
+VOTE_REVISED_GATE := build/final/rtl/cac_clock_gate.sv
+
+.PHONY: vote-proof vote-proof-bad
+
+vote-proof: build/final/design.json
+	EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
+	    tools/vote_proof.sh $(abspath $(VOTE_DIR)) $(VOTE_WALL_S) $(CELL_SLOW_LIB) \
+	    $(VOTE_GOLDEN) build/final/rtl/cac_vote.sv $(VOTE_REVISED_GATE)
+
+# The copy wants a lead above the margin, not one that reaches it, so a tie at
+# a margin of 0 keeps the previous choice. Only a difference found between the
+# two revisions passes here.
+vote-proof-bad: build/final/design.json
+	rm -rf $(VOTE_BAD_DIR)
+	mkdir -p $(VOTE_BAD_DIR)
+	sed 's/(lead >= margin)/(lead > margin)/' build/final/rtl/cac_vote.sv > $(VOTE_BAD_DIR)/cac_vote.sv
+	@test "$$(grep -c '(lead > margin)' $(VOTE_BAD_DIR)/cac_vote.sv)" = 1 || \
+	    { echo "vote-proof-bad: the margin test was not found in build/final/rtl/cac_vote.sv"; exit 1; }
+	@status=0; EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
+	    tools/vote_proof.sh $(abspath $(VOTE_BAD_DIR))/proof $(VOTE_WALL_S) $(CELL_SLOW_LIB) \
+	    $(VOTE_GOLDEN) $(VOTE_BAD_DIR)/cac_vote.sv $(VOTE_REVISED_GATE) \
+	    > $(VOTE_BAD_DIR)/proof.out 2>&1 || status=$$?; \
+	cat $(VOTE_BAD_DIR)/proof.out; \
+	verdict=$$(sed -n 's/^vote-proof: base RTL against final netlist[^:]*: //p' $(VOTE_BAD_DIR)/proof.out); \
+	case "$$status:$$verdict" in \
+	    "1:Verdict: NOT-EQUIVALENT (exit 1)"*) echo "vote-proof-bad: the proof fails as it must: $$verdict";; \
+	    *) echo "vote-proof-bad: no difference found (exit $$status): $${verdict:-no verdict}"; exit 1;; \
+	esac
