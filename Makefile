@@ -19,7 +19,7 @@ UTILIZATION_final := 54
 
 .PHONY: ci bench place layout handoff signoff early check-floorplan equivalence-placed ci-own-checks clean
 .PHONY: final-source eco-patch ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
-.PHONY: handoff-revision documents
+.PHONY: handoff-revision documents handoff-antenna-base handoff-antenna-final handoff-antenna-bad
 
 # Final revision's sources
 # The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
@@ -79,8 +79,10 @@ ci-own-checks: place
 ci-revision: bench place early check-floorplan equivalence-placed ci-own-checks
 
 # CI: both revisions to global placement, with their function and own checks.
-# The final revision's SRAM check compares its placement with the base's.
+# The final revision's SRAM check compares its placement with the base's, and
+# its vote choice is proven equal to the base's.
 ci: final-source
+	$(MAKE) --no-print-directory vote-proof vote-proof-bad
 	$(MAKE) --no-print-directory ci-revision REVISION=base
 	$(MAKE) --no-print-directory ci-revision REVISION=final
 
@@ -106,6 +108,7 @@ signoff-base: layout-base
 
 signoff-final: layout-final layout-base
 	$(MAKE) --no-print-directory signoff-revision REVISION=final
+	$(MAKE) --no-print-directory vote-proof
 
 signoff: signoff-base signoff-final
 
@@ -119,6 +122,20 @@ handoff: layout-base layout-final
 	$(MAKE) --no-print-directory handoff-revision REVISION=base
 	$(MAKE) --no-print-directory handoff-revision REVISION=final
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-lef-compare handoff-lef-compare-bad handoff-pins
+	$(MAKE) --no-print-directory -f flow/handoff.mk antenna-deck
+	$(MAKE) --no-print-directory -j 3 handoff-antenna-base handoff-antenna-final handoff-antenna-bad
+
+# The stricter antenna deck on each revision's GDS, and on the base's without
+# its diodes. Each run takes about ten minutes on one core, so the three go
+# side by side.
+handoff-antenna-base handoff-antenna-bad: REVISION := base
+handoff-antenna-final: REVISION := final
+
+handoff-antenna-base handoff-antenna-final:
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-antenna REVISION=$(REVISION)
+
+handoff-antenna-bad:
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-antenna-bad REVISION=$(REVISION)
 
 # Documents from the two sign-off runs: the change note and each revision's
 # report excerpts. RUN names the run and COMMIT the commit that it built.

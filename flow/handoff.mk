@@ -24,7 +24,7 @@ LIB_DIR = $(PLATFORM_DIR)/lib
 SDC_PARTS = $(wildcard $(ROOT)/constraints/*.sdc)
 
 .PHONY: handoff handoff-check handoff-check-bad handoff-lef-compare handoff-lef-compare-bad handoff-pins
-.PHONY: handoff-excerpts handoff-excerpts-bad
+.PHONY: handoff-excerpts handoff-excerpts-bad handoff-antenna handoff-antenna-bad antenna-deck
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
@@ -188,6 +188,56 @@ handoff-check-bad: handoff
 	    NETLIST_FILE=$(BAD_DIR)/cac_diode_missing.v CHECK_LOGS=$(BAD_DIR)/diode-missing CHECK_SESSIONS=views,FAIL: cac_.*spef: .*not found); \
 	$(call expect_fail,diode-unannotated,$(MAKE) --no-print-directory -f $(ROOT)/flow/handoff.mk handoff-check \
 	    SPEF_DIR=$(BAD_SPEF_DIR) CHECK_LOGS=$(BAD_DIR)/diode-unannotated CHECK_SESSIONS=views,FAIL: cac_slow.*spef: .* has no parasitics); \
+	exit $$bad
+
+# Stricter antenna check of both revisions' GDS
+# Sign-off does not see a net that reaches a gate on a lower metal before a
+# diode joins it on a higher one, and the kit's antenna deck passes such a net,
+# since it counts a diode that any layer joins. A copy of the deck, written
+# here, counts a diode only from the layer that joins it and drops the diode
+# flag. A ratio up to 220 may stand against the rule's 200.
+PDK_ROOT ?= /opt/pdk
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_DIR = $(ROOT)/build/checks/antenna
+ANTENNA_DECK = $(ANTENNA_DIR)/antenna_strict.drc
+ANTENNA_ALLOWED = 220
+need_file = @[ -f $(1) ] || { echo "$@: cannot run, $(1) is missing"; exit 1; }
+
+$(ANTENNA_DECK): $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
+	    -e 's/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	@for change in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(' "script_dir = '$(KIT_DECKS)'"; do \
+	    grep -q -F "$$change" $@.new || { echo "$@: the kit's deck no longer takes the change $$change"; exit 1; }; done
+	mv $@.new $@
+
+antenna-deck: $(ANTENNA_DECK)
+
+# $(call antenna_run,GDS,NAME): the deck on one layout, into ANTENNA_DIR/NAME.*
+antenna_run = klayout -b -r $(ANTENNA_DECK) -rd input=$(1) -rd topcell=cac \
+	-rd report=$(ANTENNA_DIR)/$(2).lyrdb -rd threads=$(THREADS) -rd log=$(ANTENNA_DIR)/$(2).deck.log \
+	> $(ANTENNA_DIR)/$(2).log 2>&1 || { tail -5 $(ANTENNA_DIR)/$(2).log; echo "$(2): the deck stopped"; exit 1; }
+antenna_judge = python3 $(ROOT)/scripts/check_antenna.py $(ANTENNA_DIR)/$(1).lyrdb \
+	--log $(ANTENNA_DIR)/$(1).log --allowed $(ANTENNA_ALLOWED)
+
+handoff-antenna: $(ANTENNA_DECK)
+	$(call need_file,$(HANDOFF_DIR)/cac.gds)
+	rm -f $(ANTENNA_DIR)/$(BUILD_NAME).*
+	$(call antenna_run,$(HANDOFF_DIR)/cac.gds,$(BUILD_NAME))
+	$(call antenna_judge,$(BUILD_NAME))
+
+# The layout without its antenna diodes
+handoff-antenna-bad: $(ANTENNA_DECK)
+	$(call need_file,$(HANDOFF_DIR)/cac.gds)
+	@mkdir -p $(BAD_DIR)
+	rm -f $(ANTENNA_DIR)/$(BUILD_NAME)_no_diodes.*
+	$(KLAYOUT_PYTHON) $(ROOT)/scripts/remove_diodes.py $(HANDOFF_DIR)/cac.gds $(BAD_DIR)/cac_no_diodes.gds
+	$(call antenna_run,$(BAD_DIR)/cac_no_diodes.gds,$(BUILD_NAME)_no_diodes)
+	@bad=0; \
+	$(call expect_fail,diodes-removed,$(call antenna_judge,$(BUILD_NAME)_no_diodes),antenna: FAIL Ant.b_\S+ ratio [0-9.]+ at gate .* over the allowed); \
 	exit $$bad
 
 # Abstracts of both revisions
