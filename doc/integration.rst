@@ -371,7 +371,7 @@ chip's GDS once it holds the block, with KLayout in batch mode::
         -rd input=build/handoff/cac/cac.gds -rd topcell=cac -rd report=density.lyrdb
 
 The log prints each layer's global density, and the report holds every rule that
-failed. On the block it takes about ten minutes.
+failed. On the block it took under six minutes.
 
 Views
 -----
