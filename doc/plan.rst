@@ -213,7 +213,9 @@ The work is split over the carry stages: stage 15 forms dR, dB and the desat dec
 stage 16 the two products, and stage 17 the rounding and the subtractions. Stages 18 and
 19 stay as in the base, so ``LATENCY`` is 19 in both revisions. In the vote, each of the
 four candidates of stage 9 also forms its lead and the limit to 4095, and stage 10
-selects the lead with the choice. The edge flag is formed in stage 6, where the
+selects the lead with the choice. The choice itself stays exactly the base's, which the
+equivalence checker proves from reset on ``choice_0`` and ``choice_1`` (``make
+vote-proof``). The edge flag is formed in stage 6, where the
 activities are complete. Confidence and edge flag are carried to stage 14 beside the
 transfer arithmetic, and the bypass flag beside the pass flag.
 

@@ -3,6 +3,8 @@ Runs
 
 One row per run. Slack is at the slow corner for setup and the fast corner for hold, in
 ns, as the stage reports it. Area is the standard-cell area without the macros.
+``signoff.csv`` holds the figures that run release-1.0 (commit 9e48b1b) recorded for both
+revisions, which the sign-off command's record check compares every later run with.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +151,14 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
      - density only
      - 607,982 (final 636,386)
      - :doc:`release-1.0-rc1`
+   * - release-1.0
+     - 9e48b1b
+     - both revisions from a clean clone, sign-off without the density deck, own checks,
+       vote proof, hand-off with the stricter antenna deck; SIGNOFF PASS for both
+     - +0.882 (final +0.995)
+     - 0.00
+     - +0.082 (final +0.086)
+     - 0 before detailed routing
+     - 0
+     - 607,982 (final 636,386)
+     - :doc:`release-1.0`
