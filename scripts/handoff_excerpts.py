@@ -12,7 +12,7 @@ MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 PATH_EXCERPTS = [("func", "slow_1p08V_125C"), ("func", "fast_1p32V_m40C"),
                  ("shift", "slow_1p08V_125C"), ("shift", "fast_1p32V_m40C")]
-# Paths given in full, every cell and net with its delay
+# Paths given in full, every cell with its delay
 FULL_PATHS = [("func", "slow_1p08V_125C", "setup"), ("func", "fast_1p32V_m40C", "hold")]
 RAILS = ["VDD", "VSS"]
 
@@ -65,6 +65,11 @@ def read_paths(path):
     return paths
 
 
+def slack_line(lines):
+    """Index of the path's slack line, which read_paths has found in it."""
+    return next(index for index, line in enumerate(lines) if re.search(r"slack \((MET|VIOLATED)\)", line))
+
+
 def path_excerpt(path):
     """The path's header and its closing sum, without the cells between."""
     lines = path["lines"]
@@ -76,7 +81,7 @@ def path_excerpt(path):
     if not header or not header[-1].startswith("Path Type:"):
         raise ExcerptError("unparsed header of the path from %s" % path["start"])
     separators = [index for index, line in enumerate(lines) if re.match(r"^-{20,}$", line)]
-    slack_index = next(index for index, line in enumerate(lines) if re.search(r"slack \((MET|VIOLATED)\)", line))
+    slack_index = slack_line(lines)
     before = [index for index in separators if index < slack_index]
     if len(before) < 3:
         raise ExcerptError("unparsed sum of the path from %s" % path["start"])
@@ -86,9 +91,7 @@ def path_excerpt(path):
 
 def path_in_full(path):
     """The path as the report prints it, up to its slack line."""
-    lines = path["lines"]
-    slack_index = next(index for index, line in enumerate(lines) if re.search(r"slack \((MET|VIOLATED)\)", line))
-    return lines[:slack_index + 1]
+    return path["lines"][:slack_line(path["lines"]) + 1]
 
 
 def read_rail(path, rail):
