@@ -66,10 +66,13 @@ VOTE_REVISED_GATE := build/final/rtl/cac_clock_gate.sv
 
 .PHONY: vote-proof vote-proof-bad
 
+# $(call vote_proof,FOLDER,FINAL_VOTE)
+vote_proof = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
+	tools/vote_proof.sh $(abspath $(1)) $(VOTE_WALL_S) $(CELL_SLOW_LIB) \
+	$(VOTE_GOLDEN) $(2) $(VOTE_REVISED_GATE)
+
 vote-proof: build/final/design.json
-	EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
-	    tools/vote_proof.sh $(abspath $(VOTE_DIR)) $(VOTE_WALL_S) $(CELL_SLOW_LIB) \
-	    $(VOTE_GOLDEN) build/final/rtl/cac_vote.sv $(VOTE_REVISED_GATE)
+	$(call vote_proof,$(VOTE_DIR),build/final/rtl/cac_vote.sv)
 
 # The copy wants a lead above the margin, not one that reaches it, so a tie at
 # a margin of 0 keeps the previous choice. Only a difference found between the
@@ -80,9 +83,7 @@ vote-proof-bad: build/final/design.json
 	sed 's/(lead >= margin)/(lead > margin)/' build/final/rtl/cac_vote.sv > $(VOTE_BAD_DIR)/cac_vote.sv
 	@test "$$(grep -c '(lead > margin)' $(VOTE_BAD_DIR)/cac_vote.sv)" = 1 || \
 	    { echo "vote-proof-bad: the margin test was not found in build/final/rtl/cac_vote.sv"; exit 1; }
-	@status=0; EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
-	    tools/vote_proof.sh $(abspath $(VOTE_BAD_DIR))/proof $(VOTE_WALL_S) $(CELL_SLOW_LIB) \
-	    $(VOTE_GOLDEN) $(VOTE_BAD_DIR)/cac_vote.sv $(VOTE_REVISED_GATE) \
+	@status=0; $(call vote_proof,$(VOTE_BAD_DIR)/proof,$(VOTE_BAD_DIR)/cac_vote.sv) \
 	    > $(VOTE_BAD_DIR)/proof.out 2>&1 || status=$$?; \
 	cat $(VOTE_BAD_DIR)/proof.out; \
 	verdict=$$(sed -n 's/^vote-proof: base RTL against final netlist[^:]*: //p' $(VOTE_BAD_DIR)/proof.out); \
