@@ -3,7 +3,9 @@ Adelboden-CAC interface
 
 This page gives what the block shows at its ports and registers. The arithmetic and the
 frame timing behind it are in the specification (the plan, sections Function and Frame
-timing). Everything here holds for both revisions unless a row says otherwise.
+timing). Everything here holds for every revision unless a row says otherwise. The test
+revisions ``base_mbist`` and ``final_mbist`` behave exactly as ``base`` and ``final``,
+apart from the memory test (section Memory test below).
 
 Ports
 -----
@@ -174,8 +176,10 @@ is ignored, and both are acknowledged.
      - ``ID``
      - [31:0]
      - RO
-     - 0x43414313 (base), 0x43414323 (final)
-     - 0x434143 in [31:8], revision in [7:4] (1 base, 2 final), ``WINDOW_WIDTH`` in [3:0]
+     - 0x43414313 (base), 0x43414323 (final), 0x43414333 (base_mbist), 0x43414343
+       (final_mbist)
+     - 0x434143 in [31:8], revision in [7:4] (1 base, 2 final, 3 base_mbist,
+       4 final_mbist), ``WINDOW_WIDTH`` in [3:0]
    * - 0x04
      - ``CONTROL``
      - [0] ``ENABLE``
@@ -311,8 +315,57 @@ is ignored, and both are acknowledged.
      - 128
      - final revision: part of R - G and B - G removed, unsigned, 8 fraction bits
        (128 removes one half)
+   * - 0x34
+     - ``MBIST_CONTROL``
+     - [0] ``START``
+     - W
+     - 0
+     - test revisions: writing 1 starts the memory test; reads 0
+   * - 0x38
+     - ``MBIST_STATUS``
+     - [0] ``BUSY``
+     - RO
+     - 0
+     - test revisions: a start is crossing or the test runs
+   * -
+     -
+     - [1] ``DONE``
+     - RO
+     - 0
+     - test revisions: the last start was honoured and its test ran to the end
+   * -
+     -
+     - [2] ``REFUSED``
+     - RO
+     - 0
+     - test revisions: the last start was refused
+   * -
+     -
+     - [15:8] ``FAIL``
+     - RO
+     - 0
+     - test revisions: bit 8 + m is set when macro m failed a compare
+   * -
+     -
+     - [23:16] ``RUNS``
+     - RO
+     - 0
+     - test revisions: honoured starts since ``rst_pix_n``, modulo 256
+   * - 0x3C
+     - ``MBIST_FAIL``
+     - [8:0] ``ADDRESS``
+     - RO
+     - 0
+     - test revisions: address of the first failing compare
+   * -
+     -
+     - [18:16] ``MACRO``
+     - RO
+     - 0
+     - test revisions: macro m of the first failing compare
 
-Every register except ``ID`` and ``STATUS`` is one field of the setting set. Writing it
+Every register except ``ID``, ``STATUS`` and the three memory test registers is one
+field of the setting set. Writing it
 changes only the register domain's copy. The pixel domain works with an active set,
 which changes only through a commit.
 
@@ -323,7 +376,9 @@ a write changes the register domain's copy, reads return it, and a commit hands 
 to the pixel domain with the rest of the set (section Commit). A commit in the middle of
 a frame therefore leaves the rest of that frame on the old values, and a refused commit
 leaves the register domain's copy in place for the next commit. The arithmetic is in
-the specification (section Fringe desaturation).
+the specification (section Fringe desaturation). In the same way 0x34 to 0x3C are
+reserved in ``base`` and ``final`` and hold the memory test registers in the test
+revisions.
 
 Register handshake
 ------------------
@@ -352,7 +407,8 @@ domain has adopted the set and the handshake between the clocks has returned to 
 The pixel domain adopts the held set at its next start of frame that it honours, and the
 new set applies to that whole frame. A pixel domain that holds no set (after power-up,
 or after ``rst_pix_n``) adopts it as soon as it arrives, without waiting for a start of
-frame.
+frame. In the test revisions a memory test can also adopt it (section Memory test), and
+while a test runs no set is adopted.
 
 A commit is refused, and ``COMMIT_REFUSED`` is set, when ``COMMIT_PENDING`` reads 1 at
 the commit's write, or when ``LINE_WIDTH`` or ``FRAME_HEIGHT`` is out of range. A
@@ -433,3 +489,98 @@ domain's synchronizers and the return of both handshakes to idle. A register acc
 start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises and completes normally.
 The block first samples ``reg_req`` at the third ``clk_reg`` edge after ``rst_reg_n``
 rises, because the release passes the reset synchronizer first.
+
+Memory test
+-----------
+
+The test revisions test their eight SRAMs with March C- and two backgrounds, four
+macros at a time. The specification (section Memory test) gives the algorithm, the
+macro numbers, the cycle count (174.3 us at 117.5 MHz) and what the test covers. A test
+program uses this sequence:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Step
+     - Access
+     - Purpose
+   * - 1
+     - read ``STATUS`` until ``COMMIT_PENDING`` = 0, then write 1 to ``COMMIT_REFUSED``
+     - no commit waits, and the flag is clear
+   * - 2
+     - write ``CONTROL`` = 0x100 (``ENABLE`` = 0, ``COMMIT``), read ``STATUS``
+     - the set that the test leaves in place; ``COMMIT_REFUSED`` must read 0, else
+       repeat from step 1
+   * - 3
+     - read ``MBIST_STATUS``, keep ``RUNS``, write ``MBIST_CONTROL`` = 1
+     - start
+   * - 4
+     - read ``MBIST_STATUS`` until ``BUSY`` = 0
+     - at most 176 us: the test, plus under 1 us for the two crossings
+   * - 5
+     - read ``MBIST_STATUS`` and ``MBIST_FAIL``
+     - pass when ``DONE`` = 1, ``FAIL`` = 0 and ``RUNS`` has grown by one
+
+``MBIST_STATUS`` of a passing test therefore reads 0x0002 with ``RUNS`` in [23:16].
+After power-up, with or without a commit of ``ENABLE`` = 0, the test can start at once.
+The stream may stop anywhere, in the middle of a frame too, because an honoured start
+abandons the frame in progress. ``BUSY`` reads 1 from the cycle after the write of
+``START`` is acknowledged until the judged start's state has crossed back and the start
+handshake has returned to idle, and then for as long as the test runs. While ``BUSY``
+reads 1, ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FAIL`` read 0. A refused start ends
+with ``BUSY`` = 0, ``REFUSED`` = 1 and the other result fields 0 within 40 ``clk_reg``
+cycles of the write. An honoured test ends with ``BUSY`` = 0 and ``DONE`` = 1, with
+``FAIL`` and ``MBIST_FAIL`` as found, within 40 ``clk_reg`` cycles of its last cycle.
+``MBIST_FAIL`` reads 0 when ``FAIL`` is 0.
+
+While the test runs the pixel input is ignored and raises no error flag,
+``FRAME_COUNT`` does not move, and ``pix_out_valid`` is low from the 19th ``clk_pix``
+cycle after the start is judged. The first frame after a test gives exactly the output
+of the first frame after a reset with the same set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ``START`` written while ``BUSY`` reads 1
+     - Ignored. The running start or test goes on, and its result is not changed.
+   * - A start with ``ENABLE`` = 1 active and no set waiting, in a frame or between
+       frames
+     - Refused.
+   * - A start with a set waiting that has ``ENABLE`` = 1
+     - Refused. The set keeps waiting.
+   * - A start with a set waiting that has ``ENABLE`` = 0
+     - Honoured. The set is adopted in the judgement cycle, and a frame in progress is
+       abandoned without an error flag.
+   * - A commit of ``ENABLE`` = 0 and then a start
+     - The start is judged against the committed set, since the start's write cannot
+       overtake the commit's: two accesses of the port are at least three ``clk_reg``
+       cycles apart and each crossing takes 2 to 4 ``clk_pix`` cycles.
+   * - A commit while the test runs
+     - Accepted as a commit. Its set waits, ``COMMIT_PENDING`` reads 1, and after the
+       test the set is adopted at the next honoured start of frame, or at once if the
+       pixel domain holds no set. A second commit meanwhile is refused as pending.
+   * - A start of frame in the judgement cycle or later, until the test ends
+     - Ignored with the rest of its frame, with no flag.
+   * - A status read while the result crosses
+     - Returns the fields of one transfer, either the old or the new, never a mix.
+   * - ``rst_pix_n`` at any time
+     - A test stops, and the result and ``RUNS`` are cleared. ``MBIST_STATUS`` reads 0
+       within 40 ``clk_reg`` cycles of the release. The line stores hold whatever the
+       test left.
+   * - ``rst_pix_n`` while a start crosses
+     - The start is either judged after the release, when the pixel domain holds no set,
+       and honoured unless a set with ``ENABLE`` = 1 arrives first, or lost, when it was
+       judged before the reset, and ``MBIST_STATUS`` then reads 0. ``RUNS`` tells the
+       two apart.
+   * - ``rst_reg_n`` at any time
+     - The memory test registers read 0 during the reset. From the release ``BUSY``
+       reads 1 until the result has been sent again, within 40 ``clk_reg`` cycles, and
+       a ``START`` meanwhile is ignored. A test runs on. ``FRAME_COUNT`` and the sticky
+       flags behave as in the released revisions.
+   * - ``rst_reg_n`` while a start crosses
+     - The start may be lost or honoured, and the order is free. ``RUNS`` in the result
+       that is sent again shows which.

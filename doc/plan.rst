@@ -9,9 +9,11 @@ it, find the sharpest channel, and add that channel's high-pass detail to the lo
 other two. The block takes and gives one pixel per clock at 117.5 MHz, enough for
 1920 x 1080 at 50 frames per second, on IHP SG13G2.
 
-The block is one flat level, ``cac``, built in two revisions from this repository:
-``base``, and ``final``, which adds fringe desaturation. Ports and registers are in the
-interface document (Adelboden-CAC interface).
+The block is one flat level, ``cac``, built from this repository in two revisions,
+``base`` and ``final``, which adds fringe desaturation, and in a test revision of each,
+``base_mbist`` and ``final_mbist``, which add a memory self-test (section Memory test).
+Release 1.0 is ``base`` and ``final``, and release 1.1 adds the two test revisions.
+Ports and registers are in the interface document (Adelboden-CAC interface).
 
 RTL freeze
 ----------
@@ -490,3 +492,210 @@ TopMetal1, and every SRAM gets a Metal5 VDD strap in its pin-side band, where VD
 reaches Metal4 only in short stubs, and VDD and VSS straps over its array.
 VDDARRAY! is tied to VDD. TopMetal2 belongs to the chip. Static IR drop stays within 3%
 on each rail, with the chip's TopMetal2 straps crossing ours as the sources.
+
+Memory test
+-----------
+
+The test revisions ``base_mbist`` and ``final_mbist`` add an at-speed self-test of the
+eight SRAMs, which software starts and reads through the register port. A chip's
+production test runs it once the block is out of reset, and it also runs in the field
+between video sessions. The released revisions stay as they are: each test revision is
+its released revision with the patch ``eco/mbist.patch`` (base) or
+``eco/final_mbist.patch`` (final) applied to a copy of its sources, in the same outline,
+with the same ports, pins and SRAM placement.
+
+Controller
+~~~~~~~~~~
+
+One new unit, ``cac_mbist``, runs in the ``clk_pix`` domain. It uses the macros'
+functional port. Each line store's address, write-data and enable registers get a
+multiplexer in front of their D inputs, which selects the controller while a test runs
+and the line buffer's control otherwise. The test therefore covers those registers, the
+hold cells behind them, the routes to the macro pins, the early SRAM clock and the
+macro's functional inputs, all at the pixel clock. The macros' test ports (``A_BIST_*``)
+stay tied off as in release 1.0, so no macro pin changes its clock or its mode, and the
+SRAM clock branch is the same as in the released layouts. In the test revisions the
+write-data and capture registers are 64 bits wide, so the four bits that no pixel uses
+are written and read too. In functional operation bits [63:60] are still written 0.
+
+Each macro has a comparator and a sticky fail flag next to its capture register, in its
+channel. ``A_DOUT`` settles up to 6.6 ns after ``A_CLK`` at the slow corner, which
+leaves about 1.1 ns of the 8.51 ns period after OCV, uncertainty and the capture flop's
+setup. The 64-bit compare tree needs about as much again, so it must never sit on
+``A_DOUT``: the capture register takes the word at the edge after the read, and the
+comparator looks at the capture register one cycle later. The controller sends each channel the address,
+the operation and three bits that describe the expected word (value, background,
+address parity), and each macro forms its 64-bit write word and expected word from them
+locally. A mismatch sets the macro's fail flag and tells the controller, which keeps the
+first failing address and macro.
+
+Macros are numbered m = 2s + h, where s is the line store (0 to 3) and h is 0 for the
+macro of pairs 0 to 479 and 1 for the macro of pairs 480 to 959. Macro m is instance
+``u_line_buffer.g_store[s].u_store.g_macro[h].u_sram.u_macro``.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C-, six elements and ten operations per address, over all 512
+addresses of each macro, not only the 480 that video uses::
+
+    M0 any order   (w0)
+    M1 up          (r0, w1)
+    M2 up          (r1, w0)
+    M3 down        (r0, w1)
+    M4 down        (r1, w0)
+    M5 any order   (r0)
+
+Up runs from address 0 to 511, and down and "any order" here run as M0 up and M5 down.
+w0 writes the background word and w1 its complement, and r0 and r1 read and compare
+them. March C- runs twice on each macro, with two backgrounds:
+
+* solid: every bit of the background word is 0;
+* alternating: bit i of the word at address a is (i + a) mod 2, so the word is
+  0xAAAA_AAAA_AAAA_AAAA at even addresses and 0x5555_5555_5555_5555 at odd ones, and
+  neighbouring bits and neighbouring addresses differ.
+
+``A_BM`` is tied to all ones in every revision, so no pass tests the bit mask.
+
+Every operation takes one ``clk_pix`` cycle, and operations follow back to back, with no
+idle cycle between elements, backgrounds or groups. One macro of each line store is
+tested at a time: group 0 holds the four macros with h = 0 (m = 0, 2, 4, 6) and group 1
+the four with h = 1. Group 0 runs both backgrounds first, then group 1. The count is::
+
+    operations    2 groups x 2 backgrounds x 10 operations x 512 addresses = 20,480
+    start           1 cycle  (the cycle in which the start is judged)
+    drain           4 cycles (address register, macro, capture, compare of the last read)
+    result          1 cycle  (DONE is set)
+    total      20,486 clk_pix cycles = 174.3 us at 117.5 MHz
+
+The test always runs to the end. ``FAIL`` collects every macro that failed any compare,
+and the first failing address and macro are those of the first failing compare in test
+order. When several macros of a group fail in the same cycle the lowest m is kept.
+
+Fault models
+~~~~~~~~~~~~
+
+March C- detects, in a bit-oriented memory, every stuck-at fault, every transition fault
+(a cell that cannot go from 0 to 1 or from 1 to 0), the address decoder faults of a
+single-port memory (an address that reaches no cell, several cells, or another
+address's cell), and the unlinked inversion, idempotent and state coupling faults
+between any two cells. The macro is 64 bits wide, so the two backgrounds decide what
+holds for bits of the same word: the solid background writes every bit of a word alike
+and cannot see a coupling between two of them, and the alternating background writes
+neighbouring bits to opposite values, so a coupling between logical neighbours of one
+word shows as a mismatch. The kit does not publish the bit and row scrambling of the
+macro, so the alternating background is a logical checkerboard, not a proven physical
+one.
+
+Two kinds of coupling inside one word are not covered. Bits at an even distance (bit 0
+and bit 2, for example) hold equal values in both backgrounds, so a state coupling
+between them never shows. And every write after M0 inverts every bit of the word, so an
+inversion or idempotent coupling between two bits of one word is found only where the
+coupling acts after the victim's own write, which the usual word-oriented fault model
+does not grant. The log2(64) + 1 = 7 backgrounds that would close both gaps cost
+51,200 more cycles (436 us), and are not used.
+
+Also not covered: data retention (the test has no pause), read disturb and
+deceptive reads (each element reads a cell once), linked coupling faults, pattern
+sensitive faults of neighbourhoods larger than two cells, faults that show only at
+another supply or temperature than the test's, delay faults slower than one
+``clk_pix`` period in the macro's address path beyond what back-to-back operations
+reach, and the macro's own test port, bit mask and ``A_DLY`` input, which are tied off.
+A fault in the line buffer's logic outside the multiplexed registers is left to the
+scan patterns, as in release 1.0.
+
+Operation
+~~~~~~~~~
+
+A start (``MBIST_CONTROL.START``) crosses to the pixel domain under a four-phase
+handshake of its own. The pixel domain judges it in the cycle after its synchronized
+request is seen, against the set that the test would leave in place: the waiting set if
+one waits, otherwise the active set. The start is honoured when that set has ``ENABLE``
+= 0, or when the pixel domain holds no set and none waits, and it is refused otherwise,
+with ``REFUSED`` set. A start that arrives while a test runs is ignored.
+
+An honoured start adopts the waiting set, if there is one, in its judgement cycle. If a
+frame is in progress (real or virtual lines, or the drain) it is abandoned as after an
+input error (section Errors), but without an event: pixels already in the pipeline leave
+in the next 18 cycles and no later pixel of that frame is produced. So a host whose
+stream has stopped in the middle of a frame commits ``ENABLE`` = 0 and starts the test,
+with no reset. A start during a frame that runs with ``ENABLE`` = 1 and no new set is
+refused. While ``ENABLE`` = 0 is active frame control honours no start of frame, so it is
+idle, and a start while such a stream runs is honoured.
+
+From the judgement cycle until the test ends (``DONE`` set) no start of frame is
+honoured and the pixel input raises no error event. ``pix_out_valid`` is low from the
+19th cycle after the judgement, once the pipeline has drained. A commit during the test
+waits like any other commit: its set is held, ``COMMIT_PENDING`` reads 1, and no set is
+adopted while the test runs. After the test the release 1.0 rules apply, so the set is
+adopted at the next honoured start of frame, or at once if the pixel domain holds no set.
+
+When the test ends the line stores hold test patterns and the read buffers and capture
+registers hold test words. Frame control, the window and every other stage carry no
+state from one frame to the next that a test could change, so the first frame after a
+test gives exactly the output of the first frame after reset with the same set. The
+vote's previous choice and the measured line period restart at the first honoured start
+of frame, as they do after reset.
+
+The result (``BUSY``, ``DONE``, ``REFUSED``, ``FAIL``, the first failing address and
+macro, and a count of honoured starts) is held in the pixel domain and reaches the
+register domain with the status transfer of section Clocks, resets and crossings, so a
+one-cycle change is never lost. Every judged start clears ``DONE``, ``REFUSED``, ``FAIL``
+and the first failing address and macro. The pixel domain raises the start's
+acknowledge only after a status transfer that it launched after the judgement has
+landed in the register domain, so the register domain already holds the judged state
+when its start handshake returns to idle. The register domain shows ``BUSY`` while its
+start handshake is not idle, while the transferred state says the test runs, and after
+``rst_reg_n`` until the result has been sent again. While ``BUSY`` reads 1 the other
+result fields read 0, so a host that polls ``BUSY`` never reads the result of an
+earlier test.
+
+After ``rst_reg_n`` the register domain raises a level that asks for the result again,
+and the pixel domain sends it with its next transfer, so the result reads as before
+within 40 ``clk_reg`` cycles of the release. A test in progress at ``rst_reg_n`` runs on.
+``rst_pix_n`` during a test aborts it, and ``rst_pix_n`` at any time clears the result and
+the count of starts, so ``MBIST_STATUS`` reads 0 once the pixel domain's first status
+transfer after the reset has crossed. The status transfer's data registers have no
+reset, like the held set's, so that ``rst_pix_n`` cannot change them while the register
+domain samples them, and the reset clears only the transfer's request. The start and
+status handshakes, the request to send again and the result registers run on the
+free-running ``clk_pix``; only the March engine is behind the controller's clock gate.
+The minimum reset lengths of release 1.0 (24 ``clk_pix`` and 10 ``clk_reg`` cycles)
+cover the three handshakes and the request to send again.
+
+The interface document (section Memory test) gives the register sequence and the
+outcome wherever a start, a commit, a status read or a reset meet.
+
+Test and power
+~~~~~~~~~~~~~~
+
+In ``shift`` no macro is selected, whatever the chains hold: every macro's ``A_MEN`` is
+held low while ``scan_en`` is 1, in the test revisions' copy of the ``cac_sram``
+wrapper. That gate lies on the path from the enable registers to the macro pins, whose
+setup has over 6 ns to spare, and ``scan_en`` is static in ``func``. The controller's flops are
+scan flops on the existing ``clk_pix`` chains, which stay balanced and never mix clocks,
+and the March engine's clock passes a ``cac_clock_gate`` that is open only from an
+honoured start until the result is held.
+
+In video, each of the four stores reads one word every two pixels and one store writes
+one word every two pixels, 2.5 macro accesses per cycle. The test runs four macros at
+once, one access per macro per cycle, 4 accesses per cycle, while the datapath stands
+still, gated as in blanking. Running all eight at once would halve the time to 87 us but
+draw eight accesses per cycle, more than the signed-off block was ever measured at. The
+test's own power and static IR drop are measured on the routed test revisions from the
+activity of the bench run ``test=mbist``, and must stay within 3% per rail like the
+functional figures.
+
+Floorplan of the test revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No pin, macro or outline changes. The controller sits at the east end of the bank,
+where the two channels end, and sends address, operation and expected-word bits along
+each channel to its four macros. The comparators and fail flags sit at each macro's pins
+with its capture register. The multiplexers sit in front of the address, write-data and
+enable registers, on paths that start at the line buffer's control, so the paths from
+those registers to the macro pins keep their timing. The added logic is estimated at
+1,500 to 2,500 cells. The final revision's drop cost about 17 um2 of cell area per added
+logic cell, so utilization was estimated at 52% to 54% in ``base_mbist`` and 56% to 58%
+in ``final_mbist``, before a trial synthesis set the floorplan check's bands of the
+test revisions.
