@@ -1,7 +1,7 @@
-# Adelboden-CAC: build, checks and sign-off of the block cac, both revisions
+# Adelboden-CAC: build, checks and sign-off of the block cac, all revisions
 #
-# The targets below act on one revision, REVISION=base (the default) or final.
-# ci, signoff and handoff build and check both.
+# The targets below act on one revision, REVISION=base (the default), final,
+# base_mbist or final_mbist. ci, signoff and handoff build and check all four.
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
@@ -11,15 +11,22 @@ include scripts/checks.mk
 SIGNOFF_CONFIG := signoff/$(BUILD_NAME).toml
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 FINAL_PATCH := eco/final.patch
+MBIST_PATCH := eco/mbist.patch
+FINAL_MBIST_PATCH := eco/final_mbist.patch
 
 # Floorplan target of each revision's scan netlist, in percent of the core
 # outside the macros
 UTILIZATION_base := 50
 UTILIZATION_final := 54
+UTILIZATION_base_mbist := 53
+UTILIZATION_final_mbist := 57
 
 .PHONY: ci bench place layout handoff signoff early check-floorplan equivalence-placed ci-own-checks clean
 .PHONY: final-source eco-patch ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
 .PHONY: handoff-revision documents handoff-antenna-base handoff-antenna-final handoff-antenna-bad
+.PHONY: handoff-antenna-base_mbist handoff-antenna-final_mbist
+.PHONY: mbist-source final-mbist-source eco-patch-mbist eco-patch-final-mbist ci-released ci-base_mbist ci-final_mbist
+.PHONY: layout-base_mbist layout-final_mbist signoff-base_mbist signoff-final_mbist released-layouts test-power
 
 # Final revision's sources
 # The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
@@ -32,18 +39,48 @@ build/final/design.json: $(FINAL_PATCH) design.json $(wildcard rtl/*.sv model/*.
 	cp -r rtl model tb design.json build/final/
 	patch -p1 -s -d build/final < $(FINAL_PATCH)
 
-# The patch itself is written from a working copy of the same four, whose
-# design.json names its files inside ECO_WORK.
-ECO_WORK ?= build/final_work
+# Test revisions' sources
+# Each memory test patch applies to a copy of its released revision's sources.
+mbist-source: build/base_mbist/design.json
 
-eco-patch:
+final-mbist-source: build/final_mbist/design.json
+
+build/base_mbist/design.json: $(MBIST_PATCH) design.json $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	rm -rf build/base_mbist
+	mkdir -p build/base_mbist
+	cp -r rtl model tb design.json build/base_mbist/
+	patch -p1 -s -d build/base_mbist < $(MBIST_PATCH)
+
+build/final_mbist/design.json: $(FINAL_MBIST_PATCH) build/final/design.json
+	rm -rf build/final_mbist
+	mkdir -p build/final_mbist
+	cp -r build/final/rtl build/final/model build/final/tb build/final/design.json build/final_mbist/
+	patch -p1 -s -d build/final_mbist < $(FINAL_MBIST_PATCH)
+
+# A patch is written from a working copy of the same four, whose design.json
+# names its files inside the working copy.
+# $(call eco_patch,SOURCES,WORK,APPLIED_IN,PATCH,FIRST_LINE)
+define eco_patch
 	rm -rf build/eco_diff
 	mkdir -p build/eco_diff/a build/eco_diff/b
-	cp -r rtl model tb design.json build/eco_diff/a/
-	cp -r $(ECO_WORK)/rtl $(ECO_WORK)/model $(ECO_WORK)/tb build/eco_diff/b/
-	sed 's|$(ECO_WORK)/|build/final/|' $(ECO_WORK)/design.json > build/eco_diff/b/design.json
-	{ echo "Final revision of cac: fringe desaturation. Written by make eco-patch."; \
-	  cd build/eco_diff && diff -ruN a b; test $$? -eq 1; } > $(FINAL_PATCH)
+	cp -r $(1)/rtl $(1)/model $(1)/tb $(1)/design.json build/eco_diff/a/
+	cp -r $(2)/rtl $(2)/model $(2)/tb build/eco_diff/b/
+	sed 's|$(2)/|$(3)/|' $(2)/design.json > build/eco_diff/b/design.json
+	{ echo "$(5)"; cd build/eco_diff && diff -ruN a b; test $$? -eq 1; } > $(4)
+endef
+
+ECO_WORK ?= build/final_work
+MBIST_WORK ?= build/base_mbist_work
+FINAL_MBIST_WORK ?= build/final_mbist_work
+
+eco-patch:
+	$(call eco_patch,.,$(ECO_WORK),build/final,$(FINAL_PATCH),Final revision of cac: fringe desaturation. Written by make eco-patch.)
+
+eco-patch-mbist:
+	$(call eco_patch,.,$(MBIST_WORK),build/base_mbist,$(MBIST_PATCH),Test revision base_mbist of cac: memory self-test. Written by make eco-patch-mbist.)
+
+eco-patch-final-mbist: build/final/design.json
+	$(call eco_patch,build/final,$(FINAL_MBIST_WORK),build/final_mbist,$(FINAL_MBIST_PATCH),Test revision final_mbist of cac: memory self-test. Written by make eco-patch-final-mbist.)
 
 # Function checks: lock, design, bench, mutants and coverage
 bench:
@@ -74,17 +111,28 @@ equivalence-placed: place
 # Own checks that need no routed layout, and each one's bad input
 ci-own-checks: place
 	$(MAKE) --no-print-directory scan-sim reset-x reset-x-netlist sram-supply \
-	    $(if $(filter final,$(REVISION)),sram-places) own-checks-bad
+	    $(if $(filter-out base,$(REVISION)),sram-places) own-checks-bad
 
 ci-revision: bench place early check-floorplan equivalence-placed ci-own-checks
 
-# CI: both revisions to global placement, with their function and own checks.
-# The final revision's SRAM check compares its placement with the base's, and
-# its vote choice is proven equal to the base's.
-ci: final-source
+ci-base_mbist ci-final_mbist: ci-%:
+	$(MAKE) --no-print-directory ci-revision REVISION=$*
+
+# Release 1.0 in CI: its RTL, bench and model are locked and its layout
+# scripts act on it as released, so CI repeats its lock, design and bench
+# checks, and places the base, whose SRAMs the test revisions are held to.
+ci-released: final-source
+	signoff run signoff/cac.toml --only lock,design,bench --out build/signoff/cac_bench -j $(THREADS)
+	signoff run signoff/cac_final.toml --only lock,design,bench --out build/signoff/cac_final_bench -j $(THREADS)
+	$(MAKE) --no-print-directory place REVISION=base
+
+# CI: the test revisions to global placement side by side, with their
+# function and own checks, after release 1.0's checks. The final revision's
+# vote choice is proven equal to the base's.
+ci: final-source mbist-source final-mbist-source
 	$(MAKE) --no-print-directory vote-proof vote-proof-bad
-	$(MAKE) --no-print-directory ci-revision REVISION=base
-	$(MAKE) --no-print-directory ci-revision REVISION=final
+	$(MAKE) --no-print-directory ci-released
+	$(MAKE) --no-print-directory -j 2 ci-base_mbist ci-final_mbist
 
 # Sign-off of one revision on its routed layout. The power sources follow the
 # routed straps, so the committed copy must still match them.
@@ -94,23 +142,54 @@ signoff-revision: layout check-floorplan
 	signoff run $(SIGNOFF_CONFIG) -j 7 --out build/signoff/$(BUILD_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
-# The whole sign-off from a clean checkout, both revisions. With make -j 2 the
-# two layouts and then the two sign-off runs go side by side; the final
-# revision's frozen outline and pins are judged against the base's routed layout.
+# The whole sign-off from a clean checkout, all four revisions. With make -j 2
+# two layouts and then two sign-off runs go side by side. The other revisions'
+# frozen outline and pins are judged against the base's routed layout, and
+# release 1.0's two layouts must come out byte for byte as released.
 layout-base:
 	$(MAKE) --no-print-directory layout REVISION=base
 
 layout-final: final-source
 	$(MAKE) --no-print-directory layout REVISION=final
 
-signoff-base: layout-base
+layout-base_mbist: mbist-source
+	$(MAKE) --no-print-directory layout REVISION=base_mbist
+
+layout-final_mbist: final-mbist-source
+	$(MAKE) --no-print-directory layout REVISION=final_mbist
+
+signoff-base: layout-base released-layouts
 	$(MAKE) --no-print-directory signoff-revision REVISION=base
 
-signoff-final: layout-final layout-base
+signoff-final: layout-final layout-base released-layouts
 	$(MAKE) --no-print-directory signoff-revision REVISION=final
 	$(MAKE) --no-print-directory vote-proof
 
-signoff: signoff-base signoff-final
+signoff-base_mbist signoff-final_mbist: signoff-%: layout-% layout-base
+	$(MAKE) --no-print-directory signoff-revision REVISION=$*
+	$(MAKE) --no-print-directory test-power REVISION=$*
+
+signoff: signoff-base signoff-final signoff-base_mbist signoff-final_mbist
+
+# Release 1.0's routed layouts against the checksums of run release-1.0. The
+# bad input is the base's DEF with one coordinate changed.
+RELEASED_SUMS := runs/release-1.0.sha256
+
+released-layouts: layout-base layout-final
+	sha256sum --check --strict $(RELEASED_SUMS)
+	rm -rf build/released_bad
+	mkdir -p build/released_bad/build/flow/cac
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' build/flow/cac/final.def > build/released_bad/build/flow/cac/final.def
+	if grep -v cac_final $(RELEASED_SUMS) | (cd build/released_bad && sha256sum --check --strict --quiet) 2>/dev/null; then \
+	    echo "released-layouts: a changed DEF passed"; exit 1; \
+	else \
+	    echo "released-layouts: a changed DEF fails as it must"; \
+	fi
+
+# The memory test's own power and static IR drop, from the activity of the
+# bench run test=mbist, on the routed test revision
+test-power:
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=mbist -j 7 --out build/signoff/$(BUILD_NAME)_test_power
 
 # Views for the chip's integration, read back and checked
 # Each revision's views are read back, and each check must fail on its bad input.
@@ -118,21 +197,23 @@ signoff: signoff-base signoff-final
 handoff-revision: layout
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check handoff-check-bad
 
-handoff: layout-base layout-final
+handoff: layout-base layout-final layout-base_mbist layout-final_mbist
 	$(MAKE) --no-print-directory handoff-revision REVISION=base
 	$(MAKE) --no-print-directory handoff-revision REVISION=final
+	$(MAKE) --no-print-directory handoff-revision REVISION=base_mbist
+	$(MAKE) --no-print-directory handoff-revision REVISION=final_mbist
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-lef-compare handoff-lef-compare-bad handoff-pins
 	$(MAKE) --no-print-directory -f flow/handoff.mk antenna-deck
-	$(MAKE) --no-print-directory -j 3 handoff-antenna-base handoff-antenna-final handoff-antenna-bad
+	$(MAKE) --no-print-directory -j 5 handoff-antenna-base handoff-antenna-final \
+	    handoff-antenna-base_mbist handoff-antenna-final_mbist handoff-antenna-bad
 
 # The stricter antenna deck on each revision's GDS, and on the base's without
-# its diodes. Each run takes about ten minutes on one core, so the three go
+# its diodes. Each run takes about ten minutes on one core, so the five go
 # side by side.
-handoff-antenna-base handoff-antenna-bad: REVISION := base
-handoff-antenna-final: REVISION := final
+handoff-antenna-bad: REVISION := base
 
-handoff-antenna-base handoff-antenna-final:
-	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-antenna REVISION=$(REVISION)
+handoff-antenna-base handoff-antenna-final handoff-antenna-base_mbist handoff-antenna-final_mbist: handoff-antenna-%:
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-antenna REVISION=$*
 
 handoff-antenna-bad:
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-antenna-bad REVISION=$(REVISION)

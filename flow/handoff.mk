@@ -1,6 +1,6 @@
 # Views of one revision's final layout for the chip's integration
 #
-#   make -f flow/handoff.mk handoff | handoff-check | handoff-check-bad        (REVISION=base or final)
+#   make -f flow/handoff.mk handoff | handoff-check | handoff-check-bad        (REVISION=base, final, base_mbist or final_mbist)
 #   make -f flow/handoff.mk handoff-lef-compare | handoff-lef-compare-bad | handoff-pins
 #   make -f flow/handoff.mk handoff-excerpts SIGNOFF_DIR=build/signoff/cac COMMIT=... | handoff-excerpts-bad
 
@@ -240,14 +240,14 @@ handoff-antenna-bad: $(ANTENNA_DECK)
 	$(call expect_fail,diodes-removed,$(call antenna_judge,$(BUILD_NAME)_no_diodes),antenna: FAIL Ant.b_\S+ ratio [0-9.]+ at gate .* over the allowed); \
 	exit $$bad
 
-# Abstracts of both revisions
-# The final revision keeps the base's outline and pins, so both abstracts
-# must agree in size, pin names, directions and shapes.
+# Abstracts of all revisions
+# Every revision keeps the base's outline and pins, so each abstract must
+# agree with the base's in size, pin names, directions and shapes.
 LEF_BASE ?= $(HANDOFF_ROOT)/cac/cac.lef
-LEF_FINAL ?= $(HANDOFF_ROOT)/cac_final/cac.lef
+LEF_OTHERS ?= $(foreach name,cac_final cac_mbist cac_final_mbist,$(HANDOFF_ROOT)/$(name)/cac.lef)
 
 handoff-lef-compare:
-	python3 $(ROOT)/scripts/compare_lef.py $(LEF_BASE) $(LEF_FINAL)
+	for lef in $(LEF_OTHERS); do python3 $(ROOT)/scripts/compare_lef.py $(LEF_BASE) $$lef; done
 
 # The pin table of the integration notes, written by scripts/handoff_pins.py
 handoff-pins:

@@ -32,7 +32,7 @@ SCAN_DIR ?= $(CHECKS_DIR)/scan_sim
 RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
 BAD_DIR := $(CHECKS_DIR)/bad
 
-OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply $(if $(filter final,$(REVISION)),sram-places)
+OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply $(if $(filter-out base,$(REVISION)),sram-places)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 
 .PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad
