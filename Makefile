@@ -228,6 +228,19 @@ documents:
 	    --final-placed build/flow/cac_final/placed --final-def build/flow/cac_final/final.def
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=base SIGNOFF_DIR=build/signoff/cac COMMIT=$(COMMIT)
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=final SIGNOFF_DIR=build/signoff/cac_final COMMIT=$(COMMIT)
+	python3 scripts/change_note.py --note base_mbist --commit $(COMMIT) --out doc/change_note_mbist.rst \
+	    --base-run $(RUN) --base-signoff build/signoff/cac --base-synth build/synth/cac.v \
+	    --base-placed build/flow/cac/placed --base-def build/flow/cac/final.def \
+	    --base-mbist-run $(RUN) --base-mbist-signoff build/signoff/cac_mbist --base-mbist-synth build/synth_mbist/cac.v \
+	    --base-mbist-placed build/flow/cac_mbist/placed --base-mbist-def build/flow/cac_mbist/final.def
+	python3 scripts/change_note.py --note final_mbist --commit $(COMMIT) --out doc/change_note_final_mbist.rst \
+	    --final-run $(RUN) --final-signoff build/signoff/cac_final --final-synth build/synth_final/cac.v \
+	    --final-placed build/flow/cac_final/placed --final-def build/flow/cac_final/final.def \
+	    --final-mbist-run $(RUN) --final-mbist-signoff build/signoff/cac_final_mbist \
+	    --final-mbist-synth build/synth_final_mbist/cac.v --final-mbist-placed build/flow/cac_final_mbist/placed \
+	    --final-mbist-def build/flow/cac_final_mbist/final.def
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=base_mbist SIGNOFF_DIR=build/signoff/cac_mbist COMMIT=$(COMMIT)
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=final_mbist SIGNOFF_DIR=build/signoff/cac_final_mbist COMMIT=$(COMMIT)
 
 clean:
 	rm -rf build/final build/synth build/synth_final build/flow build/eq build/signoff build/checks \

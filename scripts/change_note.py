@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the one-page note of what the final revision changed, from the two revisions' sign-off runs."""
+"""Write the one-page note of what a revision changed against the revision it was built on,
+from the two revisions' sign-off runs."""
 
 import argparse
 import json
@@ -14,9 +15,37 @@ import handoff_excerpts  # noqa: E402
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 UNITS = ["u_regs", "u_cfg_sync", "u_frame_ctrl", "u_line_buffer", "u_window", "u_sharpness",
-         "u_vote", "u_transfer", "u_desat", "u_pix_reset", "u_reg_reset"]
+         "u_vote", "u_transfer", "u_desat", "u_mbist", "u_pix_reset", "u_reg_reset"]
 MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+LABELS = {"base": "Base", "final": "Final", "base_mbist": "Test", "final_mbist": "Test"}
+
+# Notes by the revision that they describe
+# The frozen check of every revision compares with the base's routed layout,
+# also for final_mbist, whose note is written against the final revision.
+NOTES = {
+    "final": {
+        "before": "base",
+        "title": "What the final revision changed",
+        "opening": ["The final revision adds fringe desaturation (specification, section Fringe desaturation)",
+                    "to the base."],
+        "layout": "the final layout",
+    },
+    "base_mbist": {
+        "before": "base",
+        "title": "What the test revision base_mbist changed",
+        "opening": ["The test revision ``base_mbist`` adds the memory self-test (specification, section",
+                    "Memory test) to the base."],
+        "layout": "the test revision's layout",
+    },
+    "final_mbist": {
+        "before": "final",
+        "title": "What the test revision final_mbist changed",
+        "opening": ["The test revision ``final_mbist`` adds the memory self-test (specification, section",
+                    "Memory test) to the final revision."],
+        "layout": "the test revision's layout",
+    },
+}
 
 
 class Failure(Exception):
@@ -193,47 +222,63 @@ def signed(value, digits=3):
     return "%+.*f" % (digits, value)
 
 
+def revision_data(arguments, revision):
+    folder = arguments["%s_signoff" % revision]
+    synth = arguments["%s_synth" % revision]
+    data = {
+        "run": arguments["%s_run" % revision],
+        "report": report(folder),
+        "units": cells_by_unit(synth),
+        "mix": cell_mix(arguments["%s_def" % revision]),
+        "utilization": utilization(arguments["%s_placed" % revision] + ".def", synth),
+        "paths": {(mode, corner, check): worst_path(os.path.join(folder, "timing", mode, corner, check + ".rpt"))
+                  for mode in MODES for corner in CORNERS for check in ("setup", "hold")},
+    }
+    data["drops"] = rail_drops(data["report"])
+    return data
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    for revision in ("base", "final"):
-        parser.add_argument("--%s-run" % revision, required=True, help="run name of the revision's sign-off")
-        parser.add_argument("--%s-signoff" % revision, required=True, help="the sign-off run's folder")
-        parser.add_argument("--%s-synth" % revision, required=True, help="synthesized netlist")
-        parser.add_argument("--%s-placed" % revision, required=True, help="placed DEF and netlist, without suffix")
-        parser.add_argument("--%s-def" % revision, required=True, help="routed DEF")
+    parser.add_argument("--note", choices=sorted(NOTES), default="final",
+                        help="revision that the note describes, against the revision it was built on")
+    for revision in LABELS:
+        option = "--" + revision.replace("_", "-")
+        parser.add_argument(option + "-run", help="run name of the %s revision's sign-off" % revision)
+        parser.add_argument(option + "-signoff", help="the sign-off run's folder")
+        parser.add_argument(option + "-synth", help="synthesized netlist")
+        parser.add_argument(option + "-placed", help="placed DEF and netlist, without suffix")
+        parser.add_argument(option + "-def", help="routed DEF")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
     arguments = vars(parser.parse_args())
 
+    note = NOTES[arguments["note"]]
+    names = (note["before"], arguments["note"])
+    missing = ["--%s-%s" % (revision.replace("_", "-"), item) for revision in names
+               for item in ("run", "signoff", "synth", "placed", "def") if arguments["%s_%s" % (revision, item)] is None]
+    if missing:
+        parser.error("the note of %s needs %s" % (arguments["note"], " ".join(missing)))
+
     try:
-        data = {}
-        for revision in ("base", "final"):
-            folder = arguments["%s_signoff" % revision]
-            placed = arguments["%s_placed" % revision]
-            data[revision] = {
-                "run": arguments["%s_run" % revision],
-                "report": report(folder),
-                "units": cells_by_unit(arguments["%s_synth" % revision]),
-                "mix": cell_mix(arguments["%s_def" % revision]),
-                "utilization": utilization(placed + ".def", arguments["%s_synth" % revision]),
-                "paths": {(mode, corner, check): worst_path(os.path.join(folder, "timing", mode, corner, check + ".rpt"))
-                          for mode in MODES for corner in CORNERS for check in ("setup", "hold")},
-            }
-            data[revision]["drops"] = rail_drops(data[revision]["report"])
+        before, after = (revision_data(arguments, revision) for revision in names)
+        frozen = after["report"]["checks"].get("frozen")
+        if not frozen or "status" not in frozen:
+            raise Failure("report of %s has no frozen check" % after["report"].get("name"))
     except (Failure, handoff_excerpts.ExcerptError, OSError, ValueError, KeyError) as error:
         print("change_note: cannot write the note: %s" % error)
         return 1
 
-    base, final = data["base"], data["final"]
-    runs = "base %s and final %s" % (base["run"], final["run"])
+    first, second = LABELS[names[0]], LABELS[names[1]]
+    runs = "%s %s and %s %s" % (names[0], before["run"], names[1], after["run"])
+    opening = note["opening"][:-1] + [note["opening"][-1] + " Every figure below comes from the sign-off runs %s of" % runs]
     lines = [
         ".. Generated by scripts/change_note.py from the sign-off runs %s (commit %s)." % (runs, arguments["commit"]),
         "",
-        "What the final revision changed",
-        "===============================",
+        note["title"],
+        "=" * len(note["title"]),
         "",
-        "The final revision adds fringe desaturation (specification, section Fringe desaturation)",
-        "to the base. Every figure below comes from the sign-off runs %s of" % runs,
+    ] + opening + [
         "commit %s." % arguments["commit"],
         "",
         "Cells added",
@@ -245,21 +290,21 @@ def main():
         "",
     ]
     rows = []
-    for unit in UNITS + sorted((set(base["units"]) | set(final["units"])) - set(UNITS)):
-        before, after = base["units"].get(unit, 0), final["units"].get(unit, 0)
-        if before or after:
-            rows.append(["``%s``" % unit, "{:,}".format(before), "{:,}".format(after), "{:+,}".format(after - before)])
-    before, after = sum(base["units"].values()), sum(final["units"].values())
-    rows.append(["all", "{:,}".format(before), "{:,}".format(after),
-                 "{:+,} ({:+.1f}%)".format(after - before, 100.0 * (after - before) / before)])
-    lines += table(["Unit", "Base", "Final", "Added"], rows)
+    for unit in UNITS + sorted((set(before["units"]) | set(after["units"])) - set(UNITS)):
+        old, new = before["units"].get(unit, 0), after["units"].get(unit, 0)
+        if old or new:
+            rows.append(["``%s``" % unit, "{:,}".format(old), "{:,}".format(new), "{:+,}".format(new - old)])
+    old, new = sum(before["units"].values()), sum(after["units"].values())
+    rows.append(["all", "{:,}".format(old), "{:,}".format(new),
+                 "{:+,} ({:+.1f}%)".format(new - old, 100.0 * (new - old) / old)])
+    lines += table(["Unit", first, second, "Added"], rows)
 
     lines += ["Cell mix of the routed layout", "-----------------------------", ""]
     kinds = ["logic", "flops", "buffers", "inverters", "hold cells", "clock buffers", "clock gates",
              "scan_en tree", "ties", "antenna diodes", "filler cells", "metal fill shapes"]
-    lines += table(["Kind", "Base", "Final", "Change"],
-                   [[kind, "{:,}".format(base["mix"][kind]), "{:,}".format(final["mix"][kind]),
-                     "{:+,}".format(final["mix"][kind] - base["mix"][kind])] for kind in kinds])
+    lines += table(["Kind", first, second, "Change"],
+                   [[kind, "{:,}".format(before["mix"][kind]), "{:,}".format(after["mix"][kind]),
+                     "{:+,}".format(after["mix"][kind] - before["mix"][kind])] for kind in kinds])
 
     lines += ["Worst paths", "-----------", ""]
     rows = []
@@ -267,34 +312,31 @@ def main():
         for corner in CORNERS:
             for check in ("setup", "hold"):
                 key = (mode, corner, check)
-                rows.append(["%s %s %s" % (mode, corner.split("_")[0], check),
-                             "%s (%s to %s)" % (signed(base["paths"][key][2]), base["paths"][key][0], base["paths"][key][1]),
-                             "%s (%s to %s)" % (signed(final["paths"][key][2]), final["paths"][key][0], final["paths"][key][1])])
-    lines += table(["Check", "Base slack (ns), start to end", "Final slack (ns), start to end"], rows)
+                rows.append(["%s %s %s" % (mode, corner.split("_")[0], check)] +
+                            ["%s (%s to %s)" % (signed(data["paths"][key][2]), data["paths"][key][0], data["paths"][key][1])
+                             for data in (before, after)])
+    lines += table(["Check", "%s slack (ns), start to end" % first, "%s slack (ns), start to end" % second], rows)
 
     lines += ["Area, power and supply", "----------------------", ""]
+    reports = (before["report"], after["report"])
     rows = [
-        ["utilization (plan's definition)", "%.1f%%" % base["utilization"], "%.1f%%" % final["utilization"]],
-        ["cell area (um2)", "{:,.0f}".format(figure(base["report"], "cell_area_um2")),
-         "{:,.0f}".format(figure(final["report"], "cell_area_um2"))],
-        ["power on the workload (mW)", "%.1f" % figure(base["report"], "power_mw"), "%.1f" % figure(final["report"], "power_mw")],
-        ["IR drop VDD", "%.3f%%" % base["drops"]["VDD"], "%.3f%%" % final["drops"]["VDD"]],
-        ["IR drop VSS", "%.3f%%" % base["drops"]["VSS"], "%.3f%%" % final["drops"]["VSS"]],
-        ["die (um)", "%.2f x %.2f" % (figure(base["report"], "die_width_um"), figure(base["report"], "die_height_um")),
-         "%.2f x %.2f" % (figure(final["report"], "die_width_um"), figure(final["report"], "die_height_um"))],
-        ["latency (cycles)", "%.0f" % figure(base["report"], "bench_latency_cycles"),
-         "%.0f" % figure(final["report"], "bench_latency_cycles")],
+        ["utilization (plan's definition)"] + ["%.1f%%" % data["utilization"] for data in (before, after)],
+        ["cell area (um2)"] + ["{:,.0f}".format(figure(data, "cell_area_um2")) for data in reports],
+        ["power on the workload (mW)"] + ["%.1f" % figure(data, "power_mw") for data in reports],
+        ["IR drop VDD"] + ["%.3f%%" % data["drops"]["VDD"] for data in (before, after)],
+        ["IR drop VSS"] + ["%.3f%%" % data["drops"]["VSS"] for data in (before, after)],
+        ["die (um)"] + ["%.2f x %.2f" % (figure(data, "die_width_um"), figure(data, "die_height_um")) for data in reports],
+        ["latency (cycles)"] + ["%.0f" % figure(data, "bench_latency_cycles") for data in reports],
     ]
-    lines += table(["Figure", "Base", "Final"], rows)
+    lines += table(["Figure", first, second], rows)
 
-    frozen = final["report"]["checks"].get("frozen", {})
     lines += ["What stayed", "-----------", "",
-              "Sign-off's frozen check compared the final layout with the base's routed layout and",
-              "found it %s: %s." % ("unchanged" if frozen.get("status") == "pass" else "not unchanged (status %s)" % frozen.get("status"),
+              "Sign-off's frozen check compared %s with the base's routed layout and" % note["layout"],
+              "found it %s: %s." % ("unchanged" if frozen["status"] == "pass" else "not unchanged (status %s)" % frozen["status"],
                                    "; ".join(item["name"] + " " + item["status"] for item in frozen.get("items", []))
                                    or "no items"),
               "The eight SRAMs keep the base's names, places and orientations (the project's SRAM",
-              "place check), and the latency stays %.0f cycles." % figure(final["report"], "bench_latency_cycles"),
+              "place check), and the latency stays %.0f cycles." % figure(after["report"], "bench_latency_cycles"),
               ""]
     with open(arguments["out"], "w") as handle:
         handle.write("\n".join(lines))
