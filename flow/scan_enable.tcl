@@ -143,20 +143,23 @@ proc build_tree {pins prefix fanout} {
 }
 
 # Trees
-# The root buffer takes the port. Pins that the chain fed inverted get a
-# tree of their own behind an inverter beside its root.
-set root [build_tree [dict get $sinks 0] scan_enable $fanout]
-[lindex $root 2] connect $port_net
+# Pins that the chain fed inverted get a tree of their own behind an
+# inverter beside its root. The inverter joins the other pins as a load of
+# the main tree, so that the port drives the root buffer alone and gets no
+# port buffer in front of the kept tree. The root buffer takes the port.
+set direct [dict get $sinks 0]
 if {[llength [dict get $sinks 1]]} {
     lassign [build_tree [dict get $sinks 1] scan_enable_inverted $fanout] x y input
     set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] scan_enable_inverter]
     set net [odb::dbNet_create $block scan_enable_inverted]
-    [$inverter findITerm A] connect $port_net
     [$inverter findITerm Y] connect $net
     $input connect $net
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
+    lappend direct [$inverter findITerm A]
 }
+set root [build_tree $direct scan_enable $fanout]
+[lindex $root 2] connect $port_net
 
 # Keep the tree as built
 # Timing and design repair otherwise take the buffers away for area and
