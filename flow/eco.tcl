@@ -82,6 +82,60 @@ set hold_margin 0.05
 remove_fillers
 set before [net_signatures $block]
 global_route -start_incremental
+
+# Inputs that repair left bare
+# Timing repair before routing may take out an input's buffer and drive
+# logic from the port again (pix_in_valid in a test revision). Such an input
+# gets a buffer beside its pin, in front of all its loads. Buffers, inverters
+# and delay cells count as the port's buffer, antenna diodes stay on the
+# port's net, and clock ports are the tree's.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set bare_inputs 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend loads $iterm
+        }
+    }
+    set bare 0
+    foreach iterm $loads {
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "eco_port_buffer_$bare_inputs"]
+    set inner [odb::dbNet_create $block "eco_port_buffer_net_$bare_inputs"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    set pin_box [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [$port_buffer_master getWidth]))}] \
+        [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [$port_buffer_master getHeight]))}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    puts "ECO: input [$bterm getName] gets a buffer"
+    incr bare_inputs
+}
+puts "ECO: $bare_inputs bare inputs buffered"
+
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
