@@ -15,7 +15,8 @@ MBIST_PATCH := eco/mbist.patch
 FINAL_MBIST_PATCH := eco/final_mbist.patch
 
 # Floorplan target of each revision's scan netlist, in percent of the core
-# outside the macros
+# outside the macros. The test revisions' targets come from their trial
+# synthesis (run record syn-03).
 UTILIZATION_base := 50
 UTILIZATION_final := 54
 UTILIZATION_base_mbist := 53
