@@ -53,9 +53,10 @@ core less the macros).
      - 56.64%
 
 The memory test adds about 1,700 logic cells and 340 flops to each revision, inside the
-plan's estimate of 1,500 to 2,500. Most of them are the 64-bit compare and the wider
-write-data and capture registers at the eight macros, and the controller itself is
-small. Each added logic cell costs about 17.7 um2, as the final revision's drop did, so
+plan's estimate of 1,500 to 2,500. In base_mbist the named registers grow by 144 in the
+line buffer (the wider write-data and capture registers, the compare stage and the fail
+flags at the eight macros), 116 in the controller ``u_mbist`` and 78 in the crossings
+``u_cfg_sync``. Each added logic cell costs about 17.7 um2, as the final revision's drop did, so
 utilization rises by 3.3 points, to 53.1% and 56.6%, inside the plan's 52% to 54% and
 56% to 58%. The floorplan check holds the test revisions to 51% to 55% and 55% to 59%,
 two points either side of 53% and 57%, as it holds the released revisions to their

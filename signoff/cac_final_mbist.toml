@@ -3,13 +3,17 @@ include = ["signoff/cac.limits.toml", "signoff/power_sources.toml"]
 name = "cac_final_mbist"
 design = "build/final_mbist/design.json"
 
-# The power check takes the functional workload. The memory test's own power
-# comes from the same configuration with -D power_run=test=mbist.
+# The power check takes the functional workload over its whole run. The
+# memory test's own power comes from the same configuration with
+# -D power_run=test=mbist, over the fault-free test of that run. Both runs
+# print the window as power_start_ns and power_end_ns.
 [vars]
 power_run = "test=workload"
 
 [power]
 workload = "$power_run"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"
 
 [files]
 synth = "build/synth_final_mbist/cac.v"
