@@ -545,7 +545,7 @@ While the test runs the block ignores its pixel input and holds ``pix_out_valid`
 and the first frame after the test gives the same output as the first frame after a
 reset with the same set.
 
-The test takes 20,486 ``clk_pix`` cycles, which is 174.3 us at 117.5 MHz, and the two
+The test takes 20,487 ``clk_pix`` cycles, which is 174.3 us at 117.5 MHz, and the two
 crossings of the start and the result add under 1 us. It runs at the rate of
 ``clk_pix``, so it tests the arrays and their paths at speed only when the chip drives
 ``clk_pix`` at 117.5 MHz.

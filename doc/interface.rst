@@ -554,7 +554,8 @@ of the first frame after a reset with the same set.
      - Refused. The set keeps waiting.
    * - A start with a set waiting that has ``ENABLE`` = 0
      - Honoured. The set is adopted in the judgement cycle, and a frame in progress is
-       abandoned without an error flag.
+       abandoned without an error flag. Its pixels that still leave may be processed
+       partly with the adopted set.
    * - A commit of ``ENABLE`` = 0 and then a start
      - The start is judged against the committed set, since the start's write cannot
        overtake the commit's: two accesses of the port are at least three ``clk_reg``

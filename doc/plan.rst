@@ -563,10 +563,18 @@ tested at a time: group 0 holds the four macros with h = 0 (m = 0, 2, 4, 6) and 
 the four with h = 1. Group 0 runs both backgrounds first, then group 1. The count is::
 
     operations    2 groups x 2 backgrounds x 10 operations x 512 addresses = 20,480
-    start           1 cycle  (the cycle in which the start is judged)
-    drain           4 cycles (address register, macro, capture, compare of the last read)
+    start           1 cycle  (the start is judged, and the controller's operation
+                              register takes the first operation)
+    drain           4 cycles (line-store register, macro, capture, compare and fail
+                              flag of the last read)
+    return          1 cycle  (the fail flags cross the bank to a register at the
+                              controller)
     result          1 cycle  (DONE is set)
-    total      20,486 clk_pix cycles = 174.3 us at 117.5 MHz
+    total      20,487 clk_pix cycles = 174.3 us at 117.5 MHz
+
+The controller stands at the east end of the bank and its outputs drive about 600
+multiplexer pins along both channels, so its operation register and the return
+register each give those wires a whole cycle.
 
 The test always runs to the end. ``FAIL`` collects every macro that failed any compare,
 and the first failing address and macro are those of the first failing compare in test
@@ -617,7 +625,9 @@ with ``REFUSED`` set. A start that arrives while a test runs is ignored.
 An honoured start adopts the waiting set, if there is one, in its judgement cycle. If a
 frame is in progress (real or virtual lines, or the drain) it is abandoned as after an
 input error (section Errors), but without an event: pixels already in the pipeline leave
-in the next 18 cycles and no later pixel of that frame is produced. So a host whose
+in the next 18 cycles and no later pixel of that frame is produced. Those pixels may
+meet the adopted set in the stages that they have still to pass, so their values belong
+to neither set. So a host whose
 stream has stopped in the middle of a frame commits ``ENABLE`` = 0 and starts the test,
 with no reset. A start during a frame that runs with ``ENABLE`` = 1 and no new set is
 refused. While ``ENABLE`` = 0 is active frame control honours no start of frame, so it is
