@@ -162,3 +162,23 @@ revisions, which the sign-off command's record check compares every later run wi
      - 0
      - 607,982 (final 636,386)
      - :doc:`release-1.0`
+   * - syn-03
+     - RTL of 05bb1fe
+     - trial synthesis of both test revisions, placed once for utilization
+     - +0.08 (final_mbist +0.19)
+     -
+     -
+     -
+     -
+     - 476,997 (final_mbist 509,366)
+     - :doc:`syn-03-mbist-trial`
+   * - place-03
+     - RTL of 05bb1fe, flow of be6a811
+     - both test revisions to GDS; sign-off's logic, layout, timing and deck checks
+     - +1.085 (final_mbist +0.171)
+     - 0.00
+     - +0.084 (final_mbist +0.082)
+     - 0 before detailed routing
+     - 0
+     - 639,162 (final_mbist 666,856)
+     - :doc:`place-03-mbist-first`
