@@ -254,7 +254,8 @@ The memory test of the test revisions was reviewed twice before its RTL was writ
 Rows 36 to 40 are the findings on its plan. Rows 41 to 54 come from a second review of
 the specification (the plan's section Memory test and the interface's registers and
 section Memory test), from the requirements and those sections alone. The
-specification took in every fix before the RTL was written.
+specification took in every fix before the RTL was written. Results are those of the
+bench of commit 6b58ef7 and of run release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +273,8 @@ specification took in every fix before the RTL was written.
      - serious
      - A start is judged against the waiting set, and an honoured start adopts it
        (row 41 widens this to a stream stopped in mid-frame).
-     - ``test=mbist`` (stream stopped, ``ENABLE`` = 0 committed, started with no reset)
+     - ``test=mbist`` (stream stopped, ``ENABLE`` = 0 committed, started with no reset),
+       passes
    * - 37
      - Through the macro's test port, ``A_BIST_CLK`` stays on the ordinary tree while
        the Liberty times ``A_DOUT`` from ``A_CLK``, so test reads would be timed from
@@ -280,7 +282,8 @@ specification took in every fix before the RTL was written.
      - serious
      - The test uses the functional port. The test port stays tied off and the SRAM
        clock branch is unchanged.
-     - routed timing of both test revisions, SRAM clock lead printed by the flow
+     - routed timing of both test revisions and the SRAM clock lead printed by the flow
+       (runs place-03 and release-1.1), pass
    * - 38
      - Scan sees the macro as a black box and the test port bypasses the functional
        inputs, so a stuck-at on a hold cell in front of ``A_ADDR[8]`` aliases half a
@@ -289,7 +292,7 @@ specification took in every fix before the RTL was written.
      - The controller drives the D inputs of the address, write-data and enable
        registers, and write data and capture are 64 bits wide.
      - ``test=mbist`` (faults planted in the SRAM model, an alias of ``A_ADDR[8]``
-       among them)
+       among them), passes
    * - 39
      - The final revision's drop cost about 17 um2 per added cell, so 1,500 to 2,500
        cells add 2.5 to 4.2 points and both test revisions would fail the floorplan
@@ -297,13 +300,13 @@ specification took in every fix before the RTL was written.
      - serious
      - Estimates of 52% to 54% and 56% to 58%, a trial synthesis, and bands of the test
        revisions from it.
-     - run record syn-03, floorplan check of the placed test revisions
+     - run record syn-03, floorplan check of the placed test revisions, passes
    * - 40
      - A flop-driven ``A_BIST_EN`` has no timing arc and is an unconstrained endpoint,
        while the datasheet's idle cycle around its change is never checked.
      - serious
      - Does not arise, since the test port stays tied off.
-     - CI's check of unconstrained endpoints on both test revisions
+     - CI's early sign-off of both test revisions (``constrained``), passes
    * - 41
      - The stream stops in the middle of a frame, which is legal. The frame stays in
        progress for good, so a start that needs frame control idle is refused and a
@@ -312,7 +315,8 @@ specification took in every fix before the RTL was written.
      - An honoured start abandons a frame in progress, as an input error does but
        without a flag. The plan's adoption of a waiting set whenever frame control is
        idle is not needed and was dropped, so release 1.0's commit rules hold unchanged.
-     - ``test=mbist`` (stream stopped in mid-frame)
+     - ``test=mbist`` (``ENABLE`` = 0 committed in a running frame, then a start),
+       passes
    * - 42
      - A status transfer launched before the judgement lands after it and clears
        ``BUSY`` with the earlier test's ``DONE`` = 1, so the host reads a pass for a
@@ -321,28 +325,29 @@ specification took in every fix before the RTL was written.
      - The start's acknowledge rises only after a status transfer launched after the
        judgement has landed, and ``BUSY`` covers the start handshake until it is idle.
        Other result fields read 0 while ``BUSY`` is 1.
-     - ``test=mbist`` (a start right after ``rst_reg_n`` and after a passing test)
+     - ``test=mbist`` (fields read 0 while ``BUSY`` is 1, a ``START`` as the first
+       access after ``rst_reg_n`` during a test and after a result), passes
    * - 43
      - A start lost at ``rst_reg_n`` shows, after the result is sent again, as the
        earlier test's pass.
      - serious
      - ``RUNS`` counts honoured starts. The test program compares it before and after.
-     - ``test=mbist`` (``RUNS`` checked after every test)
+     - ``test=mbist`` (``RUNS`` checked after every test), passes
    * - 44
      - If the start acknowledge sits behind the controller's clock gate, it never falls
        once the gate closes, and the start handshake locks.
      - serious
      - Handshakes, the request to send again and the result registers run on the
        free-running clock. Only the March engine is gated.
-     - ``test=mbist`` (refused starts followed by an honoured one)
+     - ``test=mbist`` (refused starts followed by an honoured one), passes
    * - 45
      - ``rst_pix_n`` clears the transfer's fail bits but not ``DONE`` while the register
        domain samples them, which reads as a false pass.
      - serious
      - The status transfer's data registers have no reset, and the reset clears only
        the request.
-     - crossings check of both test revisions; ``test=mbist`` (``rst_pix_n`` after a
-       failing test)
+     - crossings check of both test revisions (structure of the qualified transfer),
+       passes; no run puts ``rst_pix_n`` inside a transfer
    * - 46
      - The specification claimed that couplings between logical neighbours of one word
        are found. Bits at an even distance hold equal values in both backgrounds, and
@@ -357,19 +362,21 @@ specification took in every fix before the RTL was written.
        not list.
      - lesser
      - Listed, with ``RUNS`` to tell the cases apart.
-     - ``test=mbist`` (``rst_pix_n`` in mid-test)
+     - not tested: no run puts ``rst_pix_n`` inside a start's crossing (README, open
+       items)
    * - 48
      - ``BUSY`` fell before the start handshake was idle, so a ``START`` written at once
        could meet a handshake still returning.
      - lesser
      - ``BUSY`` covers the handshake until it is idle.
-     - ``test=mbist`` (a start at once after a refused one)
+     - ``test=mbist`` (``START`` written again while the first still crosses),
+       passes
    * - 49
      - After ``rst_reg_n`` during a test, ``BUSY`` read 0 until the result was sent
        again, and a ``START`` meanwhile was lost.
      - lesser
      - ``BUSY`` reads 1 after ``rst_reg_n`` until the result has been sent again.
-     - ``test=mbist`` (``rst_reg_n`` mid-test and after the result)
+     - ``test=mbist`` (``rst_reg_n`` mid-test and after the result), passes
    * - 50
      - The test program ignored a refused commit in its first step.
      - lesser
@@ -381,7 +388,7 @@ specification took in every fix before the RTL was written.
      - lesser
      - Every judged start clears the result, the fields read 0 while ``BUSY`` is 1, and
        ``rst_pix_n`` clears the result at any time.
-     - ``test=mbist``
+     - ``test=mbist``, passes
    * - 52
      - Whether frame control tracks frames while ``ENABLE`` is 0, whether the drain
        includes the output pipeline, and which cycles a start of frame near the
@@ -390,18 +397,19 @@ specification took in every fix before the RTL was written.
      - No frame is honoured while ``ENABLE`` is 0. Pixels in the pipeline leave in the
        18 cycles after the judgement, and every start of frame from the judgement
        cycle to the test's end is ignored.
-     - ``test=mbist`` (start during an ``ENABLE`` = 0 stream, frame after a test)
+     - ``test=mbist`` (``pix_out_valid`` from the 19th cycle after the judgement,
+       first frame after a test), passes
    * - 53
      - The gate that holds ``A_MEN`` low in ``shift`` sits on a register-to-macro path
        that was to keep its timing, and the SRAM's output delay was quoted as 6.4 ns.
      - lesser
      - The gate is on the enable path, which has over 6 ns of setup to spare. The
        compare budget uses 6.6 ns and forbids a compare on ``A_DOUT``.
-     - routed timing of both test revisions
+     - routed timing of both test revisions (run release-1.1), passes
    * - 54
      - The reset lengths were stated for two handshakes, and the cycle count was
        written in both documents.
      - lesser
      - The reset lengths are stated to cover the three handshakes and the request to
        send again. The count stands in the specification alone.
-     - ``test=mbist`` (resets of the minimum length)
+     - ``test=mbist`` (resets of the minimum length), passes
