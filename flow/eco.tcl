@@ -89,6 +89,7 @@ global_route -start_incremental
 # gets a buffer beside its pin, in front of all its loads. Buffers, inverters
 # and delay cells count as the port's buffer, antenna diodes stay on the
 # port's net, and clock ports are the tree's.
+source [file join [file dirname [info script]] buffer_loads.tcl]
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -117,14 +118,8 @@ foreach bterm [$block getBTerms] {
     if {!$bare} {
         continue
     }
-    set buffer [odb::dbInst_create $block $port_buffer_master "eco_port_buffer_$bare_inputs"]
-    set inner [odb::dbNet_create $block "eco_port_buffer_net_$bare_inputs"]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
+    set buffer [buffer_loads $port_buffer_master "eco_port_buffer_$bare_inputs" "eco_port_buffer_net_$bare_inputs" \
+        $net $loads]
     set pin_box [$bterm getBBox]
     set core [$block getCoreArea]
     $buffer setLocation [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [$port_buffer_master getWidth]))}] \

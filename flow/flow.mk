@@ -73,7 +73,7 @@ eco: finish
 final: eco
 
 # ECO on the finished design; it writes 7_eco.odb and 7_eco.v beside the DEF.
-$(RESULTS)/7_eco.def: $(RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl
+$(RESULTS)/7_eco.def: $(RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/buffer_loads.tcl
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 # The stream is written beside the DEF, because the flow's layer file finds

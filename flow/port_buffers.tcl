@@ -1,5 +1,7 @@
 # Buffers at the ports that scan stitching left bare
 
+source [file join [file dirname [info script]] buffer_loads.tcl]
+
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set core [$block getCoreArea]
@@ -51,14 +53,8 @@ foreach bterm [$block getBTerms] {
         if {[llength $loads] == 0 || ([llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]])} {
             continue
         }
-        set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[llength $added]"]
-        set inner [odb::dbNet_create $block "port_buffer_net_[llength $added]"]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $inner
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $inner
+        set buffer [buffer_loads $buffer_master "port_buffer_[llength $added]" "port_buffer_net_[llength $added]" \
+            $net $loads]
     } elseif {[$bterm getIoType] eq "OUTPUT"} {
         if {$driver ne "" && [llength $loads] == 0 && [is_repeater [$driver getInst]]} {
             continue
