@@ -190,7 +190,7 @@ handoff-check-bad: handoff
 	    SPEF_DIR=$(BAD_SPEF_DIR) CHECK_LOGS=$(BAD_DIR)/diode-unannotated CHECK_SESSIONS=views,FAIL: cac_slow.*spef: .* has no parasitics); \
 	exit $$bad
 
-# Stricter antenna check of both revisions' GDS
+# Stricter antenna check of every revision's GDS
 # Sign-off does not see a net that reaches a gate on a lower metal before a
 # diode joins it on a higher one, and the kit's antenna deck passes such a net,
 # since it counts a diode that any layer joins. A copy of the deck, written
