@@ -3,8 +3,9 @@ Runs
 
 One row per run. Slack is at the slow corner for setup and the fast corner for hold, in
 ns, as the stage reports it. Area is the standard-cell area without the macros.
-``signoff.csv`` holds the figures that run release-1.0 (commit 9e48b1b) recorded for both
-revisions, which the sign-off command's record check compares every later run with.
+``signoff.csv`` holds the figures that run release-1.1 (commit 6b58ef7) recorded for all
+four revisions, which the sign-off command's record check compares every later run
+with. Release 1.0's rows are those of run release-1.0, unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +183,14 @@ revisions, which the sign-off command's record check compares every later run wi
      - 0
      - 639,162 (final_mbist 666,856)
      - :doc:`place-03-mbist-first`
+   * - release-1.1
+     - 6b58ef7
+     - all four revisions from a clean clone, sign-off, own checks, memory test power,
+       vote proof, hand-off; SIGNOFF PASS for all four, release 1.0's DEFs as released
+     - +0.882 (final +0.995, base_mbist +1.085, final_mbist +0.171)
+     - 0.00
+     - +0.082 (final +0.086, base_mbist +0.084, final_mbist +0.082)
+     - 0 before detailed routing
+     - 0
+     - 607,982 (final 636,386, base_mbist 639,162, final_mbist 666,856)
+     - :doc:`release-1.1`
