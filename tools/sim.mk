@@ -12,3 +12,7 @@ sim_rtl = timeout $(SIM_WALL_S) $(POPPY) sim -f $(1) -DFUNCTIONAL --top $(2) --s
 # The kit's cell models run without their specify blocks, whose delays are
 # all zero; every flop starts unknown.
 sim_netlist = timeout $(SIM_WALL_S) $(POPPY) sim -f $(1) -DFUNCTIONAL -nospecify --top $(2) --seed $(SIM_SEED) $(4) > $(3) 2>&1
+
+# $(call sim_assertion_failed,FILE): what the simulator prints for a failed
+# concurrent assertion in FILE, as an extended regular expression
+sim_assertion_failed = $(1):[0-9]+: \[ProcAssertFail\] concurrent assertion failed
