@@ -28,6 +28,7 @@ UTILIZATION_final_mbist := 57
 .PHONY: handoff-antenna-base_mbist handoff-antenna-final_mbist
 .PHONY: mbist-source final-mbist-source eco-patch-mbist eco-patch-final-mbist ci-released ci-base_mbist ci-final_mbist
 .PHONY: layout-base_mbist layout-final_mbist signoff-base_mbist signoff-final_mbist released-layouts test-power
+.PHONY: released-layout-base_mbist released-layout-final_mbist
 
 # Final revision's sources
 # The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
@@ -146,7 +147,8 @@ signoff-revision: layout check-floorplan
 # The whole sign-off from a clean checkout, all four revisions. With make -j 2
 # two layouts and then two sign-off runs go side by side. The other revisions'
 # frozen outline and pins are judged against the base's routed layout, and
-# release 1.0's two layouts must come out byte for byte as released.
+# the layouts of release 1.0 and of the test revisions must come out byte for
+# byte as released.
 layout-base:
 	$(MAKE) --no-print-directory layout REVISION=base
 
@@ -166,26 +168,43 @@ signoff-final: layout-final layout-base released-layouts
 	$(MAKE) --no-print-directory signoff-revision REVISION=final
 	$(MAKE) --no-print-directory vote-proof
 
-signoff-base_mbist signoff-final_mbist: signoff-%: layout-% layout-base
+signoff-base_mbist signoff-final_mbist: signoff-%: layout-% layout-base released-layout-%
 	$(MAKE) --no-print-directory signoff-revision REVISION=$*
 	$(MAKE) --no-print-directory test-power REVISION=$*
 
 signoff: signoff-base signoff-final signoff-base_mbist signoff-final_mbist
 
-# Release 1.0's routed layouts against the checksums of run release-1.0. The
-# bad input is the base's DEF with one coordinate changed.
+# Released routed layouts against the checksums of their release run. The bad
+# input is a copy of the first DEF with one coordinate changed, which must fail.
+# $(call released_check,SUMS,DEFS,BAD_FOLDER)
+define released_check
+	grep -E ' ($(subst $(space),|,$(2)))$$' $(1) | sha256sum --check --strict
+	test $$(grep -c -E ' ($(subst $(space),|,$(2)))$$' $(1)) -eq $(words $(2))
+	rm -rf $(3)
+	mkdir -p $(3)/$(dir $(firstword $(2)))
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(firstword $(2)) > $(3)/$(firstword $(2))
+	if grep ' $(firstword $(2))$$' $(1) | (cd $(3) && sha256sum --check --strict --quiet) 2>/dev/null; then \
+	    echo "$@: a changed DEF passed"; exit 1; \
+	else \
+	    echo "$@: a changed DEF fails as it must"; \
+	fi
+endef
+
+space := $(subst ,, )
+
+# Release 1.0's two layouts, against run release-1.0
 RELEASED_SUMS := runs/release-1.0.sha256
 
 released-layouts: layout-base layout-final
-	sha256sum --check --strict $(RELEASED_SUMS)
-	rm -rf build/released_bad
-	mkdir -p build/released_bad/build/flow/cac
-	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' build/flow/cac/final.def > build/released_bad/build/flow/cac/final.def
-	if grep -v cac_final $(RELEASED_SUMS) | (cd build/released_bad && sha256sum --check --strict --quiet) 2>/dev/null; then \
-	    echo "released-layouts: a changed DEF passed"; exit 1; \
-	else \
-	    echo "released-layouts: a changed DEF fails as it must"; \
-	fi
+	$(call released_check,$(RELEASED_SUMS),build/flow/cac/final.def build/flow/cac_final/final.def,build/released_bad)
+
+# Each test revision's layout, against run release-1.1
+RELEASED_MBIST_SUMS := runs/release-1.1.sha256
+RELEASED_DEF_base_mbist := build/flow/cac_mbist/final.def
+RELEASED_DEF_final_mbist := build/flow/cac_final_mbist/final.def
+
+released-layout-base_mbist released-layout-final_mbist: released-layout-%: layout-%
+	$(call released_check,$(RELEASED_MBIST_SUMS),$(RELEASED_DEF_$*),build/released_bad_$*)
 
 # The memory test's own power and static IR drop, from the activity of the
 # bench run test=mbist, on the routed test revision
