@@ -31,11 +31,12 @@ RESET_X_NETLIST ?= $(SCAN_NETLIST)
 SCAN_DIR ?= $(CHECKS_DIR)/scan_sim
 RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
 BAD_DIR := $(CHECKS_DIR)/bad
+MBIST_REVISION := $(filter base_mbist final_mbist,$(REVISION))
 
 OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply $(if $(filter-out base,$(REVISION)),sram-places)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 
-.PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad
+.PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad mbist-sim
 
 # $(call need,FILES): a missing input fails the check
 need = @for file in $(1); do \
@@ -88,6 +89,23 @@ sram-places:
 	$(call need,$(MACRO_DEF) $(MACRO_BASE_DEF))
 	python3 scripts/check_macros.py --base $(MACRO_BASE_DEF) --def $(MACRO_DEF)
 
+# The bench's memory test run on four-state RTL, from the revision's sources or
+# from a copy's file list. The bench's own SRAM model stands in for the macro,
+# so only the cell models come from the kit.
+MBIST_BENCH_FILES ?= $(shell python3 -c 'import json, os; d = json.load(open("$(DESIGN_JSON)")); \
+    b = d["bench"]["files"]; print(" ".join(b[:1] + [os.path.join(os.path.dirname("$(DESIGN_JSON)"), "tb", "cac_sram_model.sv")] + d["files"] + b[1:]))')
+MBIST_SIM_DIR ?= $(CHECKS_DIR)/mbist_sim
+
+mbist-sim:
+	$(call need,$(MBIST_BENCH_FILES) $(wordlist 1,2,$(CELL_MODELS)))
+	@mkdir -p $(MBIST_SIM_DIR)
+	@printf '%s\n' $(wordlist 1,2,$(CELL_MODELS)) $(MBIST_BENCH_FILES) > $(MBIST_SIM_DIR)/files.f
+	@echo "mbist-sim: $(words $(MBIST_BENCH_FILES)) files from $(dir $(firstword $(MBIST_BENCH_FILES)))"; \
+	status=0; $(call sim_rtl,$(MBIST_SIM_DIR)/files.f,cac_tb,$(MBIST_SIM_DIR)/sim.log,+test=mbist) || status=$$?; \
+	grep -m 5 -E '$(call sim_assertion_failed,[^ ]*)' $(MBIST_SIM_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(MBIST_SIM_DIR)/sim.log; then echo "$@: FAIL, see $(MBIST_SIM_DIR)/sim.log"; exit 1; fi; \
+	echo "mbist-sim: BENCH PASS"
+
 # Every check runs, and one that fails or cannot run fails the whole.
 own-checks:
 	@failed=""; \
@@ -118,6 +136,8 @@ own-checks-bad:
 	@python3 scripts/make_bad_cases.py macro-moved --def $(SUPPLY_DEF) --out $(BAD_DIR)/macro-moved.def
 	@python3 scripts/make_bad_cases.py rtl-no-reset --design $(DESIGN_JSON) --out $(BAD_DIR)/rtl-no-reset-src
 	$(KLAYOUT_PYTHON) scripts/check_gds_layers.py tests/cases/gds_clean.gds
+	$(if $(MBIST_REVISION),@python3 scripts/make_bad_cases.py result-late --design $(DESIGN_JSON) --out $(BAD_DIR)/result-late)
+	$(if $(MBIST_REVISION),$(CHECKS_MAKE) mbist-sim MBIST_SIM_DIR=$(BAD_DIR)/result-late-control)
 	@bad=0; \
 	$(call expect_fail,scan-swap,scan-sim SCAN_NETLIST=$(BAD_DIR)/scan-swap.v SCAN_DIR=$(BAD_DIR)/scan-swap,SCAN FAIL chain); \
 	$(call expect_fail,scan-cut,scan-sim SCAN_NETLIST=$(BAD_DIR)/scan-cut.v SCAN_DIR=$(BAD_DIR)/scan-cut,SCAN FAIL chain 7); \
@@ -127,4 +147,5 @@ own-checks-bad:
 	$(call expect_fail,strap-moved,sram-supply SUPPLY_DEF=$(BAD_DIR)/strap-moved.def,FAIL .* no via); \
 	$(call expect_fail,gds-missing,gds-layers LAYER_GDS=$(BAD_DIR)/none.gds,cannot run); \
 	$(call expect_fail,macro-moved,sram-places MACRO_DEF=$(BAD_DIR)/macro-moved.def MACRO_BASE_DEF=$(SUPPLY_DEF),FAIL .* the base has); \
+	$(if $(MBIST_REVISION),$(call expect_fail,result-late,mbist-sim MBIST_BENCH_FILES="$$(tr '\n' ' ' < $(BAD_DIR)/result-late/files.f)" MBIST_SIM_DIR=$(BAD_DIR)/result-late/sim,$(call sim_assertion_failed,cac_mbist.sv));) \
 	exit $$bad

@@ -136,10 +136,40 @@ def rtl_no_reset(root, design, output):
     print("make_bad_cases: %s, %d RTL files, reset of reg_ack removed" % (output, len(files)))
 
 
+def result_late(root, design, output):
+    # The memory test's result register takes the end of the test one cycle late, through
+    # an extra register, so DONE comes 20,488 cycles after the judgement.
+    source = os.path.dirname(os.path.join(root, design))
+    files = json.loads(read(os.path.join(root, design)))
+    copied = set(files["files"]) | set(files["bench"]["files"])
+    for name in sorted(copied):
+        text = read(os.path.join(root, name))
+        if name.endswith("cac_mbist.sv"):
+            text = replace_once(text, "    assign finish = trail_last[5];\n",
+                                "    logic finish_late;\n\n"
+                                "    always_ff @(posedge engine_clk or negedge rst_n) begin\n"
+                                "        if (!rst_n) begin\n"
+                                "            finish_late <= 1'b0;\n"
+                                "        end else begin\n"
+                                "            finish_late <= trail_last[5];\n"
+                                "        end\n"
+                                "    end\n\n"
+                                "    assign finish = finish_late;\n", name)
+        write(os.path.join(output, os.path.relpath(os.path.join(root, name), source)), text)
+    model = os.path.join(source, "tb", "cac_sram_model.sv")
+    write(os.path.join(output, "tb", "cac_sram_model.sv"), read(model))
+    order = [files["bench"]["files"][0], os.path.join(os.path.dirname(design), "tb", "cac_sram_model.sv")]
+    order += files["files"] + files["bench"]["files"][1:]
+    write(os.path.join(output, "files.f"), "".join(
+        os.path.join(os.path.abspath(output), os.path.relpath(os.path.join(root, name), source)) + "\n"
+        for name in order))
+    print("make_bad_cases: %s, %d files, the memory test's result one cycle late" % (output, len(order)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", choices=["scan-swap", "scan-cut", "strap-removed", "strap-moved",
-                                           "macro-moved", "rtl-no-reset"])
+                                           "macro-moved", "rtl-no-reset", "result-late"])
     parser.add_argument("--netlist")
     parser.add_argument("--report")
     parser.add_argument("--def", dest="def_path")
@@ -157,6 +187,8 @@ def main():
             sram_strap(arguments.def_path, arguments.out, arguments.case == "strap-moved")
         elif arguments.case == "macro-moved":
             macro_moved(arguments.def_path, arguments.out)
+        elif arguments.case == "result-late":
+            result_late(arguments.root, arguments.design, arguments.out)
         else:
             rtl_no_reset(arguments.root, arguments.design, arguments.out)
     except (Failure, OSError, KeyError, TypeError) as error:
