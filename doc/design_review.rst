@@ -347,7 +347,10 @@ bench of commit 6b58ef7 and of run release-1.1.
      - The status transfer's data registers have no reset, and the reset clears only
        the request.
      - crossings check of both test revisions (structure of the qualified transfer),
-       passes; no run puts ``rst_pix_n`` inside a transfer
+       passes; ``test=resets`` (seeds 1 to 3) of both test revisions puts ``rst_pix_n``,
+       ``rst_reg_n`` and both in every cycle of the result transfer with a fault
+       planted, passes, and fails at offsets 3 to 5 on a copy whose reset clears the
+       transfer's fail bits
    * - 46
      - The specification claimed that couplings between logical neighbours of one word
        are found. Bits at an even distance hold equal values in both backgrounds, and
@@ -362,8 +365,9 @@ bench of commit 6b58ef7 and of run release-1.1.
        not list.
      - lesser
      - Listed, with ``RUNS`` to tell the cases apart.
-     - not tested: no run puts ``rst_pix_n`` inside a start's crossing (README, open
-       items)
+     - ``test=resets`` (seeds 1 to 3) of both test revisions puts ``rst_pix_n``,
+       ``rst_reg_n`` and both in every cycle of the start handshake and of the request
+       to send the result again, passes
    * - 48
      - ``BUSY`` fell before the start handshake was idle, so a ``START`` written at once
        could meet a handshake still returning.

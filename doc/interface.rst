@@ -573,15 +573,34 @@ of the first frame after a reset with the same set.
        within 40 ``clk_reg`` cycles of the release. The line stores hold whatever the
        test left.
    * - ``rst_pix_n`` while a start crosses
-     - The start is either judged after the release, when the pixel domain holds no set,
-       and honoured unless a set with ``ENABLE`` = 1 arrives first, or lost, when it was
-       judged before the reset, and ``MBIST_STATUS`` then reads 0. ``RUNS`` tells the
-       two apart.
+     - While the register domain still holds the start's request, the start is judged
+       after the release, again if it had been judged before. The pixel domain then
+       holds no set, so the start is honoured, also where ``ENABLE`` = 1 was active
+       before the reset, unless a waiting set with ``ENABLE`` = 1 is seen first. Once
+       the request has been acknowledged the start is lost, and ``MBIST_STATUS`` then
+       reads 0. ``RUNS`` (1 or 0) tells the two apart. A test that starts this way
+       runs before the held set is fetched again, so ``COMMIT_PENDING`` reads 1 until
+       the test has ended and the set has been adopted.
+   * - ``rst_pix_n`` while the result of a test crosses
+     - Until the pixel domain's first status transfer after the release has landed, a
+       read returns either the whole result of the test, with ``FAIL`` and
+       ``MBIST_FAIL`` as found, or 0, and never ``DONE`` with ``FAIL`` cleared.
+       ``MBIST_STATUS`` reads 0 within 40 ``clk_reg`` cycles of the release.
+   * - ``rst_pix_n`` while the result is sent again after ``rst_reg_n``
+     - ``BUSY`` reads 1 until a transfer has landed. A read may then show the whole
+       result from before the reset, and ``MBIST_STATUS`` reads 0 within 40
+       ``clk_reg`` cycles of the release.
    * - ``rst_reg_n`` at any time
      - The memory test registers read 0 during the reset. From the release ``BUSY``
        reads 1 until the result has been sent again, within 40 ``clk_reg`` cycles, and
        a ``START`` meanwhile is ignored. A test runs on. ``FRAME_COUNT`` and the sticky
        flags behave as in the released revisions.
    * - ``rst_reg_n`` while a start crosses
-     - The start may be lost or honoured, and the order is free. ``RUNS`` in the result
-       that is sent again shows which.
+     - The start may be lost, or judged as usual and honoured or refused, and the order
+       is free. ``RUNS`` and ``REFUSED`` in the result that is sent again show which.
+   * - ``rst_reg_n`` while the result crosses or is sent again
+     - As ``rst_reg_n`` at any time. A transfer in flight at the reset may land after
+       the release, and the result then reads as before, or ``BUSY`` while a test runs.
+   * - Both resets together, at any time
+     - As after power-up. After ``BUSY`` while the result is sent again,
+       ``MBIST_STATUS`` and ``MBIST_FAIL`` read 0, ``RUNS`` is 0 and no test runs.

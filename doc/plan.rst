@@ -696,6 +696,33 @@ test's own power and static IR drop are measured on the routed test revisions fr
 activity of the bench run ``test=mbist``, and must stay within 3% per rail like the
 functional figures.
 
+Verification of the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of each test revision uses its own model of the macro, in which a run can
+plant stuck-at, transition, address and coupling faults, and checks every test's result
+against the first failing compare that March C- gives for the planted faults. The run
+``test=mbist`` covers the operation cases of the interface document, and the runs
+``test=resets`` add a sweep of ``rst_pix_n``, ``rst_reg_n`` and both together, at their
+minimum lengths, over every cycle of the start handshake, of the result transfer at the
+end of a test and of the request to send the result again, from random settings, clock
+phase and test state.
+
+The register port can only bound when ``DONE`` is set, within the crossing's spread, so
+its exact cycle is held in the pixel domain by three assertions in ``cac_mbist``:
+
+* ``first_operation_on_time``: the operation register holds operation 0 of the test in
+  the cycle after the judgement;
+* ``one_operation_a_cycle``: while the test runs, the operation register moves to the
+  next operation of the count above in every cycle;
+* ``result_on_time``: ``DONE`` rises exactly six cycles after the cycle that holds
+  operation 20,479 (four of drain, the return and the result).
+
+Together they place the rise of ``DONE`` in the 20,487th cycle counted from the
+judgement cycle as the first. A copy of the controller whose result comes one cycle late
+must fail ``result_on_time`` in ``test=mbist`` (``make own-checks-bad`` in the test
+revisions).
+
 Floorplan of the test revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
