@@ -571,7 +571,10 @@ crossings of the start and the result add under 1 us. It runs at the rate of
      - 0
 
 Any other reading counts as a fail, for example a ``RUNS`` that has not grown by one
-because a reset came between the start and the read. The specification (section Memory
+because a reset came between the start and the read. Note that ``rst_pix_n`` during the
+start's handshake can also start a test that software expected to be refused: the pixel
+domain holds no set after the reset, so the start is honoured even where ``ENABLE`` = 1
+was active before (interface document, section Memory test). The specification (section Memory
 test) gives the SRAM instance of each macro number m.
 
 Each macro is tested with March C- over all 512 addresses, not only the 480 that video
