@@ -255,7 +255,8 @@ Rows 36 to 40 are the findings on its plan. Rows 41 to 54 come from a second rev
 the specification (the plan's section Memory test and the interface's registers and
 section Memory test), from the requirements and those sections alone. The
 specification took in every fix before the RTL was written. Results are those of the
-bench of commit 6b58ef7 and of run release-1.1.
+bench of commit 6b58ef7 and of run release-1.1, and for rows 45 and 47 those of the
+bench of commit 75f5f69 and of run release-1.1.1.
 
 .. list-table::
    :header-rows: 1

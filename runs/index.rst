@@ -5,7 +5,8 @@ One row per run. Slack is at the slow corner for setup and the fast corner for h
 ns, as the stage reports it. Area is the standard-cell area without the macros.
 ``signoff.csv`` holds the figures that run release-1.1 (commit 6b58ef7) recorded for all
 four revisions, which the sign-off command's record check compares every later run
-with. Release 1.0's rows are those of run release-1.0, unchanged.
+with. Release 1.0's rows are those of run release-1.0, unchanged, and run release-1.1.1
+recorded every figure again as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,14 @@ with. Release 1.0's rows are those of run release-1.0, unchanged.
      - 0
      - 607,982 (final 636,386, base_mbist 639,162, final_mbist 666,856)
      - :doc:`release-1.1`
+   * - release-1.1.1
+     - 75f5f69
+     - all four revisions from a clean clone with the memory test's reset sweep and
+       result assertions; SIGNOFF PASS for all four, all four DEFs as in release-1.1
+     - +0.882 (final +0.995, base_mbist +1.085, final_mbist +0.171)
+     - 0.00
+     - +0.082 (final +0.086, base_mbist +0.084, final_mbist +0.082)
+     - 0 before detailed routing
+     - 0
+     - 607,982 (final 636,386, base_mbist 639,162, final_mbist 666,856)
+     - :doc:`release-1.1.1`
