@@ -90,7 +90,7 @@ sram-places:
 	python3 scripts/check_macros.py --base $(MACRO_BASE_DEF) --def $(MACRO_DEF)
 
 # The bench's memory test run on four-state RTL, from the revision's sources or
-# from a copy's file list. The bench's own SRAM model stands in for the macro,
+# from a copy's design.json. The bench's own SRAM model stands in for the macro,
 # so only the cell models come from the kit.
 MBIST_BENCH_FILES ?= $(shell python3 -c 'import json, os; d = json.load(open("$(DESIGN_JSON)")); \
     b = d["bench"]["files"]; print(" ".join(b[:1] + [os.path.join(os.path.dirname("$(DESIGN_JSON)"), "tb", "cac_sram_model.sv")] + d["files"] + b[1:]))')
@@ -147,5 +147,5 @@ own-checks-bad:
 	$(call expect_fail,strap-moved,sram-supply SUPPLY_DEF=$(BAD_DIR)/strap-moved.def,FAIL .* no via); \
 	$(call expect_fail,gds-missing,gds-layers LAYER_GDS=$(BAD_DIR)/none.gds,cannot run); \
 	$(call expect_fail,macro-moved,sram-places MACRO_DEF=$(BAD_DIR)/macro-moved.def MACRO_BASE_DEF=$(SUPPLY_DEF),FAIL .* the base has); \
-	$(if $(MBIST_REVISION),$(call expect_fail,result-late,mbist-sim MBIST_BENCH_FILES="$$(tr '\n' ' ' < $(BAD_DIR)/result-late/files.f)" MBIST_SIM_DIR=$(BAD_DIR)/result-late/sim,$(call sim_assertion_failed,cac_mbist.sv));) \
+	$(if $(MBIST_REVISION),$(call expect_fail,result-late,mbist-sim DESIGN_JSON=$(BAD_DIR)/result-late/design.json MBIST_SIM_DIR=$(BAD_DIR)/result-late/sim,$(call sim_assertion_failed,cac_mbist.sv));) \
 	exit $$bad

@@ -138,11 +138,17 @@ def rtl_no_reset(root, design, output):
 
 def result_late(root, design, output):
     # The memory test's result register takes the end of the test one cycle late, through
-    # an extra register, so DONE comes 20,488 cycles after the judgement.
+    # an extra register, so DONE comes 20,488 cycles after the judgement. The copy gets a
+    # design.json of its own, from which the checks take its files as they do the revision's.
     source = os.path.dirname(os.path.join(root, design))
+    target = os.path.relpath(os.path.abspath(output), root)
     files = json.loads(read(os.path.join(root, design)))
-    copied = set(files["files"]) | set(files["bench"]["files"])
-    for name in sorted(copied):
+
+    def moved(name):
+        return os.path.join(target, os.path.relpath(os.path.join(root, name), source))
+
+    model = os.path.join(os.path.dirname(design), "tb", "cac_sram_model.sv")
+    for name in files["files"] + files["bench"]["files"] + [model]:
         text = read(os.path.join(root, name))
         if name.endswith("cac_mbist.sv"):
             text = replace_once(text, "    assign finish = trail_last[5];\n",
@@ -155,15 +161,11 @@ def result_late(root, design, output):
                                 "        end\n"
                                 "    end\n\n"
                                 "    assign finish = finish_late;\n", name)
-        write(os.path.join(output, os.path.relpath(os.path.join(root, name), source)), text)
-    model = os.path.join(source, "tb", "cac_sram_model.sv")
-    write(os.path.join(output, "tb", "cac_sram_model.sv"), read(model))
-    order = [files["bench"]["files"][0], os.path.join(os.path.dirname(design), "tb", "cac_sram_model.sv")]
-    order += files["files"] + files["bench"]["files"][1:]
-    write(os.path.join(output, "files.f"), "".join(
-        os.path.join(os.path.abspath(output), os.path.relpath(os.path.join(root, name), source)) + "\n"
-        for name in order))
-    print("make_bad_cases: %s, %d files, the memory test's result one cycle late" % (output, len(order)))
+        write(os.path.join(root, moved(name)), text)
+    files["files"] = [moved(name) for name in files["files"]]
+    files["bench"]["files"] = [moved(name) for name in files["bench"]["files"]]
+    write(os.path.join(output, "design.json"), json.dumps(files, indent=2) + "\n")
+    print("make_bad_cases: %s, %d RTL files, the memory test's result one cycle late" % (output, len(files["files"])))
 
 
 def main():
