@@ -19,7 +19,7 @@ SRAM_SLOW_LIB := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 RTL_FILES := $(shell [ -f $(DESIGN_JSON) ] && \
     python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-FLOW_SDC := constraints/flow.sdc
+FLOW_SDC ?= constraints/flow.sdc
 SIGNOFF_SDCS := constraints/func.sdc constraints/shift.sdc
 SDC_PARTS := $(wildcard constraints/*.sdc)
 
