@@ -1,7 +1,8 @@
 # Adelboden-CAC: build, checks and sign-off of the block cac, all revisions
 #
 # The targets below act on one revision, REVISION=base (the default), final,
-# base_mbist or final_mbist. ci, signoff and handoff build and check all four.
+# base_mbist, final_mbist or final_mbist_141, the 141 MHz speed grade. ci,
+# signoff and handoff build and check all five.
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
@@ -13,6 +14,7 @@ PLACED_DEF := $(LAYOUT_DIR)/placed.def
 FINAL_PATCH := eco/final.patch
 MBIST_PATCH := eco/mbist.patch
 FINAL_MBIST_PATCH := eco/final_mbist.patch
+GRADE_PATCH := eco/final_mbist_141.patch
 
 # Floorplan target of each revision's scan netlist, in percent of the core
 # outside the macros. The test revisions' targets come from their trial
@@ -21,14 +23,16 @@ UTILIZATION_base := 50
 UTILIZATION_final := 54
 UTILIZATION_base_mbist := 53
 UTILIZATION_final_mbist := 57
+UTILIZATION_final_mbist_141 := 57
 
 .PHONY: ci bench place layout handoff signoff early check-floorplan equivalence-placed ci-own-checks clean
 .PHONY: final-source eco-patch ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
 .PHONY: handoff-revision documents handoff-antenna-base handoff-antenna-final handoff-antenna-bad
-.PHONY: handoff-antenna-base_mbist handoff-antenna-final_mbist
+.PHONY: handoff-antenna-base_mbist handoff-antenna-final_mbist handoff-antenna-final_mbist_141
 .PHONY: mbist-source final-mbist-source eco-patch-mbist eco-patch-final-mbist ci-released ci-base_mbist ci-final_mbist
 .PHONY: layout-base_mbist layout-final_mbist signoff-base_mbist signoff-final_mbist released-layouts test-power
 .PHONY: released-layout-base_mbist released-layout-final_mbist
+.PHONY: grade-source eco-patch-grade layout-final_mbist_141 signoff-final_mbist_141 ci-final_mbist_141
 
 # Final revision's sources
 # The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
@@ -59,6 +63,15 @@ build/final_mbist/design.json: $(FINAL_MBIST_PATCH) build/final/design.json
 	cp -r build/final/rtl build/final/model build/final/tb build/final/design.json build/final_mbist/
 	patch -p1 -s -d build/final_mbist < $(FINAL_MBIST_PATCH)
 
+# The 141 MHz speed grade's sources: final_mbist's with one more patch
+grade-source: build/final_mbist_141/design.json
+
+build/final_mbist_141/design.json: $(GRADE_PATCH) build/final_mbist/design.json
+	rm -rf build/final_mbist_141
+	mkdir -p build/final_mbist_141
+	cp -r build/final_mbist/rtl build/final_mbist/model build/final_mbist/tb build/final_mbist/design.json build/final_mbist_141/
+	patch -p1 -s -d build/final_mbist_141 < $(GRADE_PATCH)
+
 # A patch is written from a working copy of the same four, whose design.json
 # names its files inside the working copy.
 # $(call eco_patch,SOURCES,WORK,APPLIED_IN,PATCH,FIRST_LINE)
@@ -74,6 +87,7 @@ endef
 ECO_WORK ?= build/final_work
 MBIST_WORK ?= build/base_mbist_work
 FINAL_MBIST_WORK ?= build/final_mbist_work
+GRADE_WORK ?= build/final_mbist_141_work
 
 eco-patch:
 	$(call eco_patch,.,$(ECO_WORK),build/final,$(FINAL_PATCH),Final revision of cac: fringe desaturation. Written by make eco-patch.)
@@ -83,6 +97,9 @@ eco-patch-mbist:
 
 eco-patch-final-mbist: build/final/design.json
 	$(call eco_patch,build/final,$(FINAL_MBIST_WORK),build/final_mbist,$(FINAL_MBIST_PATCH),Test revision final_mbist of cac: memory self-test. Written by make eco-patch-final-mbist.)
+
+eco-patch-grade: build/final_mbist/design.json
+	$(call eco_patch,build/final_mbist,$(GRADE_WORK),build/final_mbist_141,$(GRADE_PATCH),Speed grade final_mbist_141 of cac: final_mbist at 141 MHz. Written by make eco-patch-grade.)
 
 # Function checks: lock, design, bench, mutants and coverage
 bench:
@@ -117,7 +134,7 @@ ci-own-checks: place
 
 ci-revision: bench place early check-floorplan equivalence-placed ci-own-checks
 
-ci-base_mbist ci-final_mbist: ci-%:
+ci-base_mbist ci-final_mbist ci-final_mbist_141: ci-%:
 	$(MAKE) --no-print-directory ci-revision REVISION=$*
 
 # Release 1.0 in CI: its RTL, bench and model are locked and its layout
@@ -128,13 +145,13 @@ ci-released: final-source
 	signoff run signoff/cac_final.toml --only lock,design,bench --out build/signoff/cac_final_bench -j $(THREADS)
 	$(MAKE) --no-print-directory place REVISION=base
 
-# CI: the test revisions to global placement side by side, with their
-# function and own checks, after release 1.0's checks. The final revision's
-# vote choice is proven equal to the base's.
-ci: final-source mbist-source final-mbist-source
+# CI: the test revisions and the speed grade to global placement side by
+# side, with their function and own checks, after release 1.0's checks. The
+# final revision's vote choice is proven equal to the base's.
+ci: final-source mbist-source final-mbist-source grade-source
 	$(MAKE) --no-print-directory vote-proof vote-proof-bad
 	$(MAKE) --no-print-directory ci-released
-	$(MAKE) --no-print-directory -j 2 ci-base_mbist ci-final_mbist
+	$(MAKE) --no-print-directory -j 3 ci-base_mbist ci-final_mbist ci-final_mbist_141
 
 # Sign-off of one revision on its routed layout. The power sources follow the
 # routed straps, so the committed copy must still match them.
@@ -161,6 +178,9 @@ layout-base_mbist: mbist-source
 layout-final_mbist: final-mbist-source
 	$(MAKE) --no-print-directory layout REVISION=final_mbist
 
+layout-final_mbist_141: grade-source
+	$(MAKE) --no-print-directory layout REVISION=final_mbist_141
+
 signoff-base: layout-base released-layouts
 	$(MAKE) --no-print-directory signoff-revision REVISION=base
 
@@ -172,7 +192,11 @@ signoff-base_mbist signoff-final_mbist: signoff-%: layout-% layout-base released
 	$(MAKE) --no-print-directory signoff-revision REVISION=$*
 	$(MAKE) --no-print-directory test-power REVISION=$*
 
-signoff: signoff-base signoff-final signoff-base_mbist signoff-final_mbist
+signoff-final_mbist_141: layout-final_mbist_141 layout-base
+	$(MAKE) --no-print-directory signoff-revision REVISION=final_mbist_141
+	$(MAKE) --no-print-directory test-power REVISION=final_mbist_141
+
+signoff: signoff-base signoff-final signoff-base_mbist signoff-final_mbist signoff-final_mbist_141
 
 # Released routed layouts against the checksums of their release run. The bad
 # input is a copy of the first DEF with one coordinate changed, which must fail.
@@ -217,22 +241,23 @@ test-power:
 handoff-revision: layout
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-check handoff-check-bad
 
-handoff: layout-base layout-final layout-base_mbist layout-final_mbist
+handoff: layout-base layout-final layout-base_mbist layout-final_mbist layout-final_mbist_141
 	$(MAKE) --no-print-directory handoff-revision REVISION=base
 	$(MAKE) --no-print-directory handoff-revision REVISION=final
 	$(MAKE) --no-print-directory handoff-revision REVISION=base_mbist
 	$(MAKE) --no-print-directory handoff-revision REVISION=final_mbist
+	$(MAKE) --no-print-directory handoff-revision REVISION=final_mbist_141
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-lef-compare handoff-lef-compare-bad handoff-pins
 	$(MAKE) --no-print-directory -f flow/handoff.mk antenna-deck
-	$(MAKE) --no-print-directory -j 5 handoff-antenna-base handoff-antenna-final \
-	    handoff-antenna-base_mbist handoff-antenna-final_mbist handoff-antenna-bad
+	$(MAKE) --no-print-directory -j 6 handoff-antenna-base handoff-antenna-final \
+	    handoff-antenna-base_mbist handoff-antenna-final_mbist handoff-antenna-final_mbist_141 handoff-antenna-bad
 
 # The stricter antenna deck on each revision's GDS, and on the base's without
-# its diodes. Each run takes about ten minutes on one core, so the five go
+# its diodes. Each run takes about ten minutes on one core, so the six go
 # side by side.
 handoff-antenna-bad: REVISION := base
 
-handoff-antenna-base handoff-antenna-final handoff-antenna-base_mbist handoff-antenna-final_mbist: handoff-antenna-%:
+handoff-antenna-base handoff-antenna-final handoff-antenna-base_mbist handoff-antenna-final_mbist handoff-antenna-final_mbist_141: handoff-antenna-%:
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-antenna REVISION=$*
 
 handoff-antenna-bad:

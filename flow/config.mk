@@ -82,6 +82,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# flow.mk passes the revision's SDC on the command line.
 export CAC_SDC_FILE = $(ROOT_DIR)/constraints/flow.sdc
 
 # Routing

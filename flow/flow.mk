@@ -1,9 +1,10 @@
 # Layout of cac from the synthesized netlist to the streamed layout
 #
 #   make -f flow/flow.mk floorplan | place | cts | global_route | route | finish | eco | final
-#   make -f flow/flow.mk timing | congestion | repair | clean
+#   make -f flow/flow.mk timing | congestion | repair | stages | stages-cts | clean
 #
-# REVISION=final lays out the final revision with the same scripts and settings.
+# REVISION=final lays out the final revision with the same scripts and settings,
+# and so on for the other revisions; the speed grade gets its own SDC.
 
 ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
 include $(ROOT)/tools/tools.mk
@@ -13,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 WORK_HOME ?= $(ROOT)/build/flow
 NETLIST ?= $(ROOT)/$(SYNTH_DIR)/cac.v
-SDC ?= $(ROOT)/constraints/flow.sdc
+SDC ?= $(ROOT)/$(FLOW_SDC)
 CONFIG = $(ROOT)/flow/config.mk
 
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/cac/$(REVISION)
@@ -27,10 +28,10 @@ OUT = $(WORK_HOME)/$(BUILD_NAME)
 # rule of their own and a parallel make stops on them.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
 	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(REVISION) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
-	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) CAC_SDC_FILE=$(SDC) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts global_route route finish eco final timing congestion repair clean
+.PHONY: floorplan place cts global_route route finish eco final timing congestion repair stages stages-cts clean
 .DELETE_ON_ERROR:
 
 # Synthesis results
@@ -120,6 +121,15 @@ $(OUT)/placed.png: $(OUT)/placed.def $(ROOT)/flow/image.tcl
 # Worst paths after placement, at the slow corner
 timing: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/timing.tcl RUN_LOG_NAME_STEM=3_timing
+
+# Setup slack by stage and unit, placed and after the clock tree
+stages: place
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=3_stages \
+	    STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc STAGE_REPORT=$(OUT)/stages_placed.txt
+
+stages-cts: cts
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_stages \
+	    STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_REPORT=$(OUT)/stages_cts.txt STAGE_PROPAGATED=1
 
 # Setup and hold repair of the placed design, to judge the floorplan by; the
 # later stages start from the placed design without it.

@@ -1,6 +1,6 @@
 # Views of one revision's final layout for the chip's integration
 #
-#   make -f flow/handoff.mk handoff | handoff-check | handoff-check-bad        (REVISION=base, final, base_mbist or final_mbist)
+#   make -f flow/handoff.mk handoff | handoff-check | handoff-check-bad        (REVISION=base, final, base_mbist, final_mbist or final_mbist_141)
 #   make -f flow/handoff.mk handoff-lef-compare | handoff-lef-compare-bad | handoff-pins
 #   make -f flow/handoff.mk handoff-excerpts SIGNOFF_DIR=build/signoff/cac COMMIT=... | handoff-excerpts-bad
 
@@ -80,7 +80,7 @@ $(HANDOFF_DIR)/cac.lef: $(ODB) $(ROOT)/flow/handoff_lef.tcl
 define timing_view
 	mkdir -p $(@D) $(LOGS)
 	MODE=$(1) CORNER=$(2) LIB_FILES="$(LIBS_$(2))" ODB_FILE=$(ODB) SPEF_FILE=$(SPEF_$(2)) \
-	SDC_FILE=$(ROOT)/constraints/$(1).sdc LIBERTY_FILE=$@ \
+	SDC_FILE=$(ROOT)/constraints/$(1)$(MODE_SDC_SUFFIX).sdc LIBERTY_FILE=$@ \
 	$(OPENROAD_EXE) -exit -threads $(THREADS) $(ROOT)/flow/handoff.tcl > $(LOGS)/$(basename $(@F)).log 2>&1 \
 	    || { tail -20 $(LOGS)/$(basename $(@F)).log; exit 1; }
 	@grep '^worst slack' $(LOGS)/$(basename $(@F)).log | sed 's/^/$(basename $(@F)): /'
@@ -93,7 +93,7 @@ $(SHIFT_LIBS:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/cac_shift_%.lib: $(ODB) $$(SPEF
 	$(call timing_view,shift,$*)
 
 # Mode constraints
-$(HANDOFF_DIR)/cac_%.sdc: $(ROOT)/constraints/%.sdc $(ODB) $(SPEF_slow_1p08V_125C) $(SPEF_fast_1p32V_m40C) \
+$(HANDOFF_DIR)/cac_%.sdc: $(ROOT)/constraints/%$(MODE_SDC_SUFFIX).sdc $(ODB) $(SPEF_slow_1p08V_125C) $(SPEF_fast_1p32V_m40C) \
   $(ROOT)/flow/handoff_sdc.tcl $(SDC_PARTS)
 	mkdir -p $(@D) $(LOGS)
 	SLOW_LIB_FILES="$(LIBS_slow_1p08V_125C)" FAST_LIB_FILES="$(LIBS_fast_1p32V_m40C)" ODB_FILE=$(ODB) \
@@ -105,7 +105,7 @@ $(HANDOFF_DIR)/cac_%.sdc: $(ROOT)/constraints/%.sdc $(ODB) $(SPEF_slow_1p08V_125
 # Manifest
 # Sources are named from the layout's work folder.
 source_of = $(patsubst $(WORK_HOME)/%,%,$(1))
-timing_source = timing model of $(notdir $(ODB)) with $(notdir $(SPEF_$(2))) and constraints/$(1).sdc without its input drivers
+timing_source = timing model of $(notdir $(ODB)) with $(notdir $(SPEF_$(2))) and constraints/$(1)$(MODE_SDC_SUFFIX).sdc without its input drivers
 $(HANDOFF_DIR)/MANIFEST: $(VIEWS:%=$(HANDOFF_DIR)/%)
 	@{ echo "Views of the block cac, revision $(REVISION), from the final layout in $(patsubst $(ROOT)/%,%,$(WORK_HOME))."; \
 	  echo; \
@@ -117,7 +117,7 @@ $(HANDOFF_DIR)/MANIFEST: $(VIEWS:%=$(HANDOFF_DIR)/%)
 	    $(foreach corner,$(CORNERS),cac_$(corner).lib "$(call timing_source,func,$(corner))") \
 	    $(foreach corner,$(CORNERS),cac_shift_$(corner).lib "$(call timing_source,shift,$(corner))") \
 	    $(foreach corner,$(CORNERS),cac_$(corner).spef "$(call source_of,$(SPEF_$(corner)))") \
-	    $(foreach mode,$(MODES),cac_$(mode).sdc "constraints/$(mode).sdc with the files it sources written in"); \
+	    $(foreach mode,$(MODES),cac_$(mode).sdc "constraints/$(mode)$(MODE_SDC_SUFFIX).sdc with the files it sources written in"); \
 	  echo; \
 	  echo "The typical parasitics are the nominal extraction, which the slow and fast ones scale by 1.12 and 0.88."; \
 	  echo "The fast timing views use the SRAM's view at -55 C, the nearest that the kit has."; \
@@ -244,7 +244,7 @@ handoff-antenna-bad: $(ANTENNA_DECK)
 # Every revision keeps the base's outline and pins, so each abstract must
 # agree with the base's in size, pin names, directions and shapes.
 LEF_BASE ?= $(HANDOFF_ROOT)/cac/cac.lef
-LEF_OTHERS ?= $(foreach name,cac_final cac_mbist cac_final_mbist,$(HANDOFF_ROOT)/$(name)/cac.lef)
+LEF_OTHERS ?= $(foreach name,cac_final cac_mbist cac_final_mbist cac_final_mbist_141,$(HANDOFF_ROOT)/$(name)/cac.lef)
 
 handoff-lef-compare:
 	for lef in $(LEF_OTHERS); do python3 $(ROOT)/scripts/compare_lef.py $(LEF_BASE) $$lef; done

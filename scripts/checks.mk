@@ -31,7 +31,7 @@ RESET_X_NETLIST ?= $(SCAN_NETLIST)
 SCAN_DIR ?= $(CHECKS_DIR)/scan_sim
 RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
 BAD_DIR := $(CHECKS_DIR)/bad
-MBIST_REVISION := $(filter base_mbist final_mbist,$(REVISION))
+MBIST_REVISION := $(filter base_mbist final_mbist final_mbist_141,$(REVISION))
 
 OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply $(if $(filter-out base,$(REVISION)),sram-places)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
