@@ -45,7 +45,7 @@ proc endpoint_group {inst_name source kind} {
     if {![string match u_* $unit]} {
         set unit top
     }
-    if {[regexp {(?:stage_|\[)(\d+)(?:_gate|\])} $source -> stage]} {
+    if {$unit in {u_sharpness u_vote u_transfer u_desat} && [regexp {(?:stage_|\[)(\d+)(?:_gate|\])} $source -> stage]} {
         set place "stage $stage"
     } elseif {$source eq "port"} {
         set place "ungated"
@@ -101,17 +101,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Data path delay of each group's worst endpoint: the path's last arrival
-# less its first, the launching clock pin or the input port
+# Data path delay of each group's worst endpoint: the arrival at the endpoint
+# less the path's first arrival, which is the ideal clock edge before the tree
+# and after it the clock arrival at the launching register or SRAM, since a
+# path from an SRAM starts at its output
 proc path_delay {pin_name} {
     set path [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay max -group_path_count 1] 0]
-    if {[llength $path] == 0} {
+    if {$path eq ""} {
         return ""
     }
     set points [get_property $path points]
-    set first [get_property [lindex $points 0] arrival]
     set last [get_property [lindex $points end] arrival]
-    return [list [expr {$last - $first}] [get_full_name [get_property $path startpoint]]]
+    set start [get_property $path startpoint]
+    set launch [get_property [lindex $points 0] arrival]
+    if {[info exists ::env(STAGE_PROPAGATED)] && [get_property $start direction] ne "input"} {
+        set start_inst [get_full_name [get_property $start instance]]
+        foreach clock_pin {CLK A_CLK} {
+            set pin [get_pins -quiet $start_inst/$clock_pin]
+            if {[llength $pin]} {
+                set launch [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+    return [list [expr {$last - $launch}] [get_full_name $start]]
 }
 
 set report [open $::env(STAGE_REPORT) w]
