@@ -5,7 +5,9 @@ This page gives what the block shows at its ports and registers. The arithmetic 
 frame timing behind it are in the specification (the plan, sections Function and Frame
 timing). Everything here holds for every revision unless a row says otherwise. The test
 revisions ``base_mbist`` and ``final_mbist`` behave exactly as ``base`` and ``final``,
-apart from the memory test (section Memory test below).
+apart from the memory test (section Memory test below). The 141 MHz speed grade
+``final_mbist_141`` behaves exactly as ``final_mbist`` at a pixel clock of up to
+141.0 MHz, apart from its ID value.
 
 Ports
 -----
@@ -103,7 +105,8 @@ Ports
      - 1 each
      - south
      -
-     - pixel clock (117.5 MHz) and register clock (50 MHz), asynchronous
+     - pixel clock (117.5 MHz, 141.0 MHz in ``final_mbist_141``) and register clock
+       (50 MHz), asynchronous
    * - ``rst_pix_n``, ``rst_reg_n``
      - in
      - 1 each
@@ -177,9 +180,9 @@ is ignored, and both are acknowledged.
      - [31:0]
      - RO
      - 0x43414313 (base), 0x43414323 (final), 0x43414333 (base_mbist), 0x43414343
-       (final_mbist)
+       (final_mbist), 0x43414353 (final_mbist_141)
      - 0x434143 in [31:8], revision in [7:4] (1 base, 2 final, 3 base_mbist,
-       4 final_mbist), ``WINDOW_WIDTH`` in [3:0]
+       4 final_mbist, 5 final_mbist_141), ``WINDOW_WIDTH`` in [3:0]
    * - 0x04
      - ``CONTROL``
      - [0] ``ENABLE``
@@ -484,7 +487,8 @@ synchronizer.
      - As power-up: nothing is processed until the first commit.
 
 Each reset must stay asserted for at least 24 ``clk_pix`` cycles and 10 ``clk_reg``
-cycles (200 ns at the nominal clocks), with both clocks running. That covers the other
+cycles, with both clocks running: 204 ns at 117.5 MHz, and 200 ns at 141.0 MHz, where the
+register clock's 10 cycles are the longer. That covers the other
 domain's synchronizers and the return of both handshakes to idle. A register access may
 start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises and completes normally.
 The block first samples ``reg_req`` at the third ``clk_reg`` edge after ``rst_reg_n``
@@ -495,7 +499,8 @@ Memory test
 
 The test revisions test their eight SRAMs with March C- and two backgrounds, four
 macros at a time. The specification (section Memory test) gives the algorithm, the
-macro numbers, the cycle count (174.3 us at 117.5 MHz) and what the test covers. A test
+macro numbers, the cycle count (174.3 us at 117.5 MHz, 145.3 us at 141.0 MHz) and what
+the test covers. A test
 program uses this sequence:
 
 .. list-table::
