@@ -1,7 +1,7 @@
 # Layout of cac from the synthesized netlist to the streamed layout
 #
 #   make -f flow/flow.mk floorplan | place | cts | global_route | route | finish | eco | final
-#   make -f flow/flow.mk timing | congestion | repair | stages | stages-cts | clean
+#   make -f flow/flow.mk timing | congestion | repair | stages | stages-cts | stages-final | clean
 #
 # REVISION=final lays out the final revision with the same scripts and settings,
 # and so on for the other revisions; the speed grade gets its own SDC.
@@ -31,7 +31,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) CAC_SDC_FILE=$(SDC) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts global_route route finish eco final timing congestion repair stages stages-cts clean
+.PHONY: floorplan place cts global_route route finish eco final timing congestion repair stages stages-cts stages-final clean
 .DELETE_ON_ERROR:
 
 # Synthesis results
@@ -122,7 +122,8 @@ $(OUT)/placed.png: $(OUT)/placed.def $(ROOT)/flow/image.tcl
 timing: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/timing.tcl RUN_LOG_NAME_STEM=3_timing
 
-# Setup slack by stage and unit, placed and after the clock tree
+# Setup slack by stage and unit: placed, after the clock tree, and on the
+# routed and extracted layout after the ECO (slow corner wires)
 stages: place
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=3_stages \
 	    STAGE_ODB=3_place.odb STAGE_SDC=3_place.sdc STAGE_REPORT=$(OUT)/stages_placed.txt
@@ -130,6 +131,11 @@ stages: place
 stages-cts: cts
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=4_stages \
 	    STAGE_ODB=4_cts.odb STAGE_SDC=4_cts.sdc STAGE_REPORT=$(OUT)/stages_cts.txt STAGE_PROPAGATED=1
+
+stages-final: eco
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=7_stages \
+	    STAGE_ODB=7_eco.odb STAGE_SDC=6_final.sdc STAGE_SPEF=$(RESULTS)/7_eco_slow.spef \
+	    STAGE_REPORT=$(OUT)/stages_final.txt STAGE_PROPAGATED=1
 
 # Setup and hold repair of the placed design, to judge the floorplan by; the
 # later stages start from the placed design without it.

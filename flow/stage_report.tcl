@@ -10,7 +10,11 @@ load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
 if {[info exists ::env(STAGE_PROPAGATED)]} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_SPEF)]} {
+    read_spef -corner slow $::env(STAGE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # The gate or port that clocks an instance
 proc clock_source {inst} {
