@@ -154,12 +154,14 @@ ci: final-source mbist-source final-mbist-source grade-source
 	$(MAKE) --no-print-directory -j 3 ci-base_mbist ci-final_mbist ci-final_mbist_141
 
 # Sign-off of one revision on its routed layout. The power sources follow the
-# routed straps, so the committed copy must still match them.
+# routed straps, so the committed copy must still match them. The SRAM lead
+# check needs the routed layout, so its bad input runs here and not in CI.
 signoff-revision: layout check-floorplan
 	python3 scripts/power_sources.py --def $(LAYOUT_DIR)/final.def --out build/power_sources_$(BUILD_NAME).toml
 	diff -q signoff/power_sources.toml build/power_sources_$(BUILD_NAME).toml
 	signoff run $(SIGNOFF_CONFIG) -j 7 --out build/signoff/$(BUILD_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory sram-lead-bad
 
 # The whole sign-off from a clean checkout, all four revisions. With make -j 2
 # two layouts and then two sign-off runs go side by side. The other revisions'

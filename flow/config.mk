@@ -112,6 +112,6 @@ $(FLOW_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FROZEN_PINS)
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl
 $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_enable.tcl $(LAYER_PARASITICS_FILE) \
-  $(FLOW_DIR)/sram_clock.tcl \
+  $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/clock_report.tcl \
   $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/buffer_loads.tcl $(wildcard $(ROOT_DIR)/constraints/*.sdc)
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/macro_antennas.tcl

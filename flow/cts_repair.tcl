@@ -22,7 +22,9 @@ report_checks -path_delay max -fields {slew cap fanout}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_sram_clock "tree as built"
+source [file join [file dirname [info script]] clock_report.tcl]
+report_sram_clock "tree as built" $report_dir/4_sram_lead_built.rpt
+report_clock_branches "tree as built" $report_dir/4_clock_branches_built.rpt
 
 # Repair
 repair_timing_helper
@@ -34,4 +36,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-report_sram_clock "after repair"
+report_sram_clock "after repair" $report_dir/4_sram_lead_repaired.rpt
+report_clock_branches "after repair" $report_dir/4_clock_branches_repaired.rpt
+report_reset_tree u_pix_reset.synced "after repair" $report_dir/4_reset_tree.rpt

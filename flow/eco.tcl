@@ -265,5 +265,8 @@ report_clock_skew >> $report
 report_clock_latency >> $report
 report_design_area >> $report
 source [file join [file dirname [info script]] sram_clock.tcl]
-report_sram_clock "after the ECO"
+report_sram_clock "after the ECO" $::env(REPORTS_DIR)/7_sram_lead.rpt
+source [file join [file dirname [info script]] clock_report.tcl]
+report_clock_branches "after the ECO" $::env(REPORTS_DIR)/7_clock_branches.rpt
+report_reset_tree u_pix_reset.synced "after the ECO" $::env(REPORTS_DIR)/7_reset_tree.rpt
 puts "ECO report: $report"

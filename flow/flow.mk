@@ -1,7 +1,7 @@
 # Layout of cac from the synthesized netlist to the streamed layout
 #
 #   make -f flow/flow.mk floorplan | place | cts | global_route | route | finish | eco | final
-#   make -f flow/flow.mk timing | congestion | repair | stages | stages-cts | stages-final | clean
+#   make -f flow/flow.mk timing | congestion | repair | stages | stages-cts | stages-final | sram-lead | clean
 #
 # REVISION=final lays out the final revision with the same scripts and settings,
 # and so on for the other revisions; the speed grade gets its own SDC.
@@ -31,7 +31,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) CAC_SDC_FILE=$(SDC) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts global_route route finish eco final timing congestion repair stages stages-cts stages-final clean
+.PHONY: floorplan place cts global_route route finish eco final timing congestion repair stages stages-cts stages-final sram-lead clean
 .DELETE_ON_ERROR:
 
 # Synthesis results
@@ -74,7 +74,8 @@ eco: finish
 final: eco
 
 # ECO on the finished design; it writes 7_eco.odb and 7_eco.v beside the DEF.
-$(RESULTS)/7_eco.def: $(RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/buffer_loads.tcl
+$(RESULTS)/7_eco.def: $(RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/buffer_loads.tcl \
+  $(ROOT)/flow/sram_clock.tcl $(ROOT)/flow/clock_report.tcl
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 # The stream is written beside the DEF, because the flow's layer file finds
@@ -136,6 +137,19 @@ stages-final: eco
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=7_stages \
 	    STAGE_ODB=7_eco.odb STAGE_SDC=6_final.sdc STAGE_SPEF=$(RESULTS)/7_eco_slow.spef \
 	    STAGE_REPORT=$(OUT)/stages_final.txt STAGE_PROPAGATED=1
+
+# Each SRAM's clock lead against the least that its reads need, on the
+# finished layout with the ECO's extraction. A changed copy of the
+# constraints can be given as SRAM_LEAD_SDC, with a report and log of its own.
+SRAM_LEAD_SDC ?= $(RESULTS)/6_final.sdc
+SRAM_LEAD_REPORT ?= $(OUT)/sram_lead.txt
+SRAM_LEAD_LOG ?= 8_sram_lead
+
+sram-lead:
+	mkdir -p $(dir $(SRAM_LEAD_REPORT))
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/sram_lead.tcl RUN_LOG_NAME_STEM=$(SRAM_LEAD_LOG) \
+	    SRAM_LEAD_ODB=$(RESULTS)/7_eco.odb SRAM_LEAD_SDC=$(abspath $(SRAM_LEAD_SDC)) \
+	    SRAM_LEAD_REPORT=$(abspath $(SRAM_LEAD_REPORT))
 
 # Setup and hold repair of the placed design, to judge the floorplan by; the
 # later stages start from the placed design without it.

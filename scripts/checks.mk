@@ -33,7 +33,7 @@ RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
 BAD_DIR := $(CHECKS_DIR)/bad
 MBIST_REVISION := $(filter base_mbist final_mbist final_mbist_141,$(REVISION))
 
-OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply $(if $(filter-out base,$(REVISION)),sram-places)
+OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply sram-lead $(if $(filter-out base,$(REVISION)),sram-places)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 
 .PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad mbist-sim
@@ -148,4 +148,41 @@ own-checks-bad:
 	$(call expect_fail,gds-missing,gds-layers LAYER_GDS=$(BAD_DIR)/none.gds,cannot run); \
 	$(call expect_fail,macro-moved,sram-places MACRO_DEF=$(BAD_DIR)/macro-moved.def MACRO_BASE_DEF=$(SUPPLY_DEF),FAIL .* the base has); \
 	$(if $(MBIST_REVISION),$(call expect_fail,result-late,mbist-sim DESIGN_JSON=$(BAD_DIR)/result-late/design.json MBIST_SIM_DIR=$(BAD_DIR)/result-late/sim,$(call sim_assertion_failed,cac_mbist.sv));) \
+	exit $$bad
+
+# SRAM clock lead on the routed layout, against the least that each read
+# needs at the constraints' period (flow/sram_lead.tcl)
+SRAM_LEAD_RESULTS := build/flow/results/ihp-sg13g2/cac/$(REVISION)
+SRAM_LEAD_SDC ?= $(SRAM_LEAD_RESULTS)/6_final.sdc
+SRAM_LEAD_REPORT ?= $(CHECKS_DIR)/sram_lead.txt
+SRAM_LEAD_LOG ?= 8_sram_lead
+
+.PHONY: sram-lead sram-lead-bad
+
+sram-lead:
+	$(call need,$(SRAM_LEAD_RESULTS)/7_eco.odb $(SRAM_LEAD_RESULTS)/7_eco_slow.spef \
+	    $(SRAM_LEAD_RESULTS)/7_eco_fast.spef $(SRAM_LEAD_SDC))
+	@$(MAKE) --no-print-directory -f flow/flow.mk sram-lead REVISION=$(REVISION) SRAM_LEAD_SDC=$(SRAM_LEAD_SDC) \
+	    SRAM_LEAD_REPORT=$(SRAM_LEAD_REPORT) SRAM_LEAD_LOG=$(SRAM_LEAD_LOG)
+
+# Bad input: the same layout with the pixel clock's period cut, by 0.3 ns in
+# the speed grade, whose reads have 0.22 to 0.31 ns to spare, and by 2.5 ns
+# at 8.51 ns, where they have 1.36 to 2.13 ns. The unchanged constraints must
+# pass first, so that the failure is the period's.
+SRAM_LEAD_BAD_CUT ?= $(if $(filter final_mbist_141,$(REVISION)),0.3,2.5)
+SRAM_LEAD_BAD_SDC := $(BAD_DIR)/sram-lead-short.sdc
+SRAM_LEAD_BAD_ARGS := SRAM_LEAD_SDC=$(SRAM_LEAD_BAD_SDC) SRAM_LEAD_REPORT=$(BAD_DIR)/sram-lead-short.txt \
+    SRAM_LEAD_LOG=8_sram_lead_short
+
+sram-lead-bad:
+	$(call need,$(SRAM_LEAD_SDC))
+	@mkdir -p $(BAD_DIR)
+	@awk -v cut=$(SRAM_LEAD_BAD_CUT) '$$1 == "create_clock" && $$3 == "clk_pix" { \
+	    for (i = 1; i < NF; i++) if ($$i == "-period") { $$(i + 1) = sprintf("%.4f", $$(i + 1) - cut); found = 1 } } \
+	    { print } END { exit !found }' $(SRAM_LEAD_SDC) > $(SRAM_LEAD_BAD_SDC) || \
+	    { echo "sram-lead-bad: no period of clk_pix in $(SRAM_LEAD_SDC)"; exit 1; }
+	@diff $(SRAM_LEAD_SDC) $(SRAM_LEAD_BAD_SDC) | grep '^>' || true
+	$(CHECKS_MAKE) sram-lead SRAM_LEAD_REPORT=$(BAD_DIR)/sram-lead-control.txt SRAM_LEAD_LOG=8_sram_lead_control
+	@bad=0; \
+	$(call expect_fail,sram-lead-short,sram-lead $(SRAM_LEAD_BAD_ARGS),SRAM lead: FAIL u_); \
 	exit $$bad
