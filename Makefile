@@ -32,7 +32,7 @@ UTILIZATION_final_mbist_141 := 57
 .PHONY: mbist-source final-mbist-source eco-patch-mbist eco-patch-final-mbist ci-released ci-base_mbist ci-final_mbist
 .PHONY: layout-base_mbist layout-final_mbist signoff-base_mbist signoff-final_mbist released-layouts test-power
 .PHONY: released-layout-base_mbist released-layout-final_mbist
-.PHONY: grade-source eco-patch-grade layout-final_mbist_141 signoff-final_mbist_141 ci-final_mbist_141
+.PHONY: grade-source eco-patch-grade layout-final_mbist_141 signoff-final_mbist_141 ci-final_mbist_141 sram-power
 
 # Final revision's sources
 # The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
@@ -197,6 +197,7 @@ signoff-base_mbist signoff-final_mbist: signoff-%: layout-% layout-base released
 signoff-final_mbist_141: layout-final_mbist_141 layout-base
 	$(MAKE) --no-print-directory signoff-revision REVISION=final_mbist_141
 	$(MAKE) --no-print-directory test-power REVISION=final_mbist_141
+	$(MAKE) --no-print-directory sram-power REVISION=final_mbist_141
 
 signoff: signoff-base signoff-final signoff-base_mbist signoff-final_mbist signoff-final_mbist_141
 
@@ -236,6 +237,17 @@ released-layout-base_mbist released-layout-final_mbist: released-layout-%: layou
 # bench run test=mbist, on the routed test revision
 test-power:
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_run=test=mbist -j 7 --out build/signoff/$(BUILD_NAME)_test_power
+
+# SRAM power of the speed grade's two power runs, from the bench's access
+# counts and the Liberty's energy per access at the power corner
+SRAM_TYP_LIB := $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+PIX_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+sram-power:
+	python3 scripts/sram_power.py --log build/signoff/$(BUILD_NAME)/activity/run.log \
+	    --liberty $(SRAM_TYP_LIB) --period $(PIX_PERIOD)
+	python3 scripts/sram_power.py --log build/signoff/$(BUILD_NAME)_test_power/activity/run.log \
+	    --liberty $(SRAM_TYP_LIB) --period $(PIX_PERIOD)
 
 # Views for the chip's integration, read back and checked
 # Each revision's views are read back, and each check must fail on its bad input.
