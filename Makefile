@@ -277,7 +277,7 @@ handoff-antenna-base handoff-antenna-final handoff-antenna-base_mbist handoff-an
 handoff-antenna-bad:
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-antenna-bad REVISION=$(REVISION)
 
-# Documents from the two sign-off runs: the change note and each revision's
+# Documents from the sign-off runs: the change notes and each revision's
 # report excerpts. RUN names the run and COMMIT the commit that it built.
 documents:
 	python3 scripts/change_note.py --commit $(COMMIT) --out doc/change_note.rst \
@@ -300,6 +300,17 @@ documents:
 	    --final-mbist-def build/flow/cac_final_mbist/final.def
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=base_mbist SIGNOFF_DIR=build/signoff/cac_mbist COMMIT=$(COMMIT)
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=final_mbist SIGNOFF_DIR=build/signoff/cac_final_mbist COMMIT=$(COMMIT)
+	$(MAKE) --no-print-directory -f flow/flow.mk stages-final REVISION=final_mbist
+	$(MAKE) --no-print-directory -f flow/flow.mk stages-final REVISION=final_mbist_141
+	python3 scripts/change_note.py --note final_mbist_141 --commit $(COMMIT) --out doc/change_note_final_mbist_141.rst \
+	    --final-mbist-run $(RUN) --final-mbist-signoff build/signoff/cac_final_mbist \
+	    --final-mbist-synth build/synth_final_mbist/cac.v --final-mbist-placed build/flow/cac_final_mbist/placed \
+	    --final-mbist-def build/flow/cac_final_mbist/final.def --final-mbist-stages build/flow/cac_final_mbist/stages_final.txt \
+	    --final-mbist-141-run $(RUN) --final-mbist-141-signoff build/signoff/cac_final_mbist_141 \
+	    --final-mbist-141-synth build/synth_final_mbist_141/cac.v --final-mbist-141-placed build/flow/cac_final_mbist_141/placed \
+	    --final-mbist-141-def build/flow/cac_final_mbist_141/final.def \
+	    --final-mbist-141-stages build/flow/cac_final_mbist_141/stages_final.txt
+	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=final_mbist_141 SIGNOFF_DIR=build/signoff/cac_final_mbist_141 COMMIT=$(COMMIT)
 
 clean:
 	rm -rf build/final build/synth build/synth_final build/flow build/eq build/signoff build/checks \

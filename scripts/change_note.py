@@ -18,7 +18,7 @@ UNITS = ["u_regs", "u_cfg_sync", "u_frame_ctrl", "u_line_buffer", "u_window", "u
          "u_vote", "u_transfer", "u_desat", "u_mbist", "u_pix_reset", "u_reg_reset"]
 MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
-LABELS = {"base": "Base", "final": "Final", "base_mbist": "Test", "final_mbist": "Test"}
+LABELS = {"base": "Base", "final": "Final", "base_mbist": "Test", "final_mbist": "Test", "final_mbist_141": "Grade"}
 
 # Notes by the revision that they describe
 # The frozen check of every revision compares with the base's routed layout,
@@ -44,6 +44,14 @@ NOTES = {
         "opening": ["The test revision ``final_mbist`` adds the memory self-test (specification, section",
                     "Memory test) to the final revision."],
         "layout": "the test revision's layout",
+    },
+    "final_mbist_141": {
+        "before": "final_mbist",
+        "title": "What the speed grade final_mbist_141 changed",
+        "opening": ["The speed grade ``final_mbist_141`` runs ``final_mbist`` at 141 MHz (specification, section",
+                    "Speed grade 141 MHz). Before is ``final_mbist`` at 8.51 ns, after is the grade at 7.09 ns."],
+        "layout": "the speed grade's layout",
+        "stages": True,
     },
 }
 
@@ -208,6 +216,20 @@ def utilization(def_path, netlist):
     raise Failure("no utilization figure for %s" % def_path)
 
 
+# Stage reports of the routed layouts (flow/stage_report.tcl)
+
+def stage_slacks(path):
+    """Setup slack and data delay of every unit and stage group."""
+    groups = {}
+    for line in read(path).splitlines():
+        match = re.match(r"(u_\w+|top)\s+(.+?)\s{2,}setup\s+(\d+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s", line)
+        if match:
+            groups[(match.group(1), match.group(2))] = (float(match.group(5)), float(match.group(6)))
+    if not groups:
+        raise Failure("%s: no setup groups read" % path)
+    return groups
+
+
 # Note
 
 def table(header, rows):
@@ -249,6 +271,7 @@ def main():
         parser.add_argument(option + "-synth", help="synthesized netlist")
         parser.add_argument(option + "-placed", help="placed DEF and netlist, without suffix")
         parser.add_argument(option + "-def", help="routed DEF")
+        parser.add_argument(option + "-stages", help="stage report of the routed layout")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
     arguments = vars(parser.parse_args())
@@ -260,8 +283,17 @@ def main():
     if missing:
         parser.error("the note of %s needs %s" % (arguments["note"], " ".join(missing)))
 
+    if note.get("stages"):
+        missing = ["--%s-stages" % revision.replace("_", "-") for revision in names
+                   if arguments["%s_stages" % revision] is None]
+        if missing:
+            parser.error("the note of %s needs %s" % (arguments["note"], " ".join(missing)))
+
     try:
         before, after = (revision_data(arguments, revision) for revision in names)
+        if note.get("stages"):
+            for data, revision in ((before, names[0]), (after, names[1])):
+                data["stages"] = stage_slacks(arguments["%s_stages" % revision])
         frozen = after["report"]["checks"].get("frozen")
         if not frozen or "status" not in frozen:
             raise Failure("report of %s has no frozen check" % after["report"].get("name"))
@@ -316,6 +348,22 @@ def main():
                             ["%s (%s to %s)" % (signed(data["paths"][key][2]), data["paths"][key][0], data["paths"][key][1])
                              for data in (before, after)])
     lines += table(["Check", "%s slack (ns), start to end" % first, "%s slack (ns), start to end" % second], rows)
+
+    if note.get("stages"):
+        lines += ["Stages", "------", "",
+                  "Worst setup slack and the data delay of the worst path of each unit and clock gate",
+                  "group on the routed layout at the slow corner, in ns, from the stage report",
+                  "(``make -f flow/flow.mk stages-final``). The data delay counts from the launching",
+                  "clock pin, so it compares the two periods directly.",
+                  ""]
+        rows = []
+        for key in sorted(set(before["stages"]) | set(after["stages"])):
+            cells = []
+            for data in (before, after):
+                found = data["stages"].get(key)
+                cells.append("%s, %.3f" % (signed(found[0]), found[1]) if found else "none")
+            rows.append(["``%s`` %s" % key] + cells)
+        lines += table(["Group", "%s slack, delay" % first, "%s slack, delay" % second], rows)
 
     lines += ["Area, power and supply", "----------------------", ""]
     reports = (before["report"], after["report"])
