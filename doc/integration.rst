@@ -2,11 +2,12 @@ Integration notes
 =================
 
 These notes are for the team that places ``cac`` in the camera-control SoC. The block is
-one flat hard macro with eight SRAMs inside, and it comes in four revisions built from
+one flat hard macro with eight SRAMs inside, and it comes in five revisions built from
 one repository. Release 1.0 holds ``base``, and ``final``, which adds fringe
 desaturation. Release 1.1 adds a test revision of each, ``base_mbist`` and
-``final_mbist``, which add a self-test of the eight SRAMs (section Memory test). All
-four have the same outline of 1913.28 by 1205.82 um, the same pins at the same places
+``final_mbist``, which add a self-test of the eight SRAMs (section Memory test).
+Release 1.2 adds ``final_mbist_141``, ``final_mbist`` at a pixel clock of 141.0 MHz
+(section Speed grade 141 MHz). All five have the same outline of 1913.28 by 1205.82 um, the same pins at the same places
 and the same SRAM placement, so the chip's floorplan holds any one of them. Only the
 standard cells inside differ. Ports and registers are given in the interface document
 (Adelboden-CAC interface).
@@ -131,7 +132,7 @@ of the outside.
 Pins
 ----
 
-The pins are the same in all four revisions, which the hand-off flow checks by comparing
+The pins are the same in all five revisions, which the hand-off flow checks by comparing
 each revision's abstract with the base's. Each signal pin is 0.2 um wide and 0.72 um
 deep at the die's edge, on Metal2 on the north and south edges and on Metal3 on the east
 and west edges. The abstract gives every pin's exact place.
@@ -389,8 +390,9 @@ Views
 
 ``make handoff`` writes the views of each revision into a folder of its own,
 ``build/handoff/cac/`` for the base, ``build/handoff/cac_final/`` for the final
-revision, and ``build/handoff/cac_mbist/`` and ``build/handoff/cac_final_mbist/`` for
-the test revisions, and reads them back. The cell is called ``cac`` in all four, and
+revision, ``build/handoff/cac_mbist/`` and ``build/handoff/cac_final_mbist/`` for
+the test revisions, and ``build/handoff/cac_final_mbist_141/`` for the speed grade, and
+reads them back. The cell is called ``cac`` in all five, and
 every file keeps its name, so the chip takes one folder and never mixes two. The
 ``MANIFEST`` of each folder names the layout files that each view was written from.
 
@@ -622,3 +624,73 @@ reach their SRAMs. The address, write-data and capture registers at each SRAM ar
 chains, but no pattern is provided that writes and reads the arrays through them, and no
 check of ours shows that such a pattern would work. A chip that takes a released
 revision must cover the eight arrays by other means or accept them untested.
+
+Speed grade 141 MHz
+-------------------
+
+``final_mbist_141`` is ``final_mbist`` closed for a pixel clock of 141.0 MHz, for a
+scope model at 1920 x 1080 and 60 frames per second. It is a drop-in for
+``final_mbist``: the same outline, pins, SRAM placement, registers and memory test, and
+``ID`` reads revision 5 (0x43414353). Everything in these notes holds for it, with the
+differences below.
+
+Clock, budgets and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_pix`` may run at up to 141.0 MHz, 7.09 ns at the slow corner with 5% OCV.
+``clk_reg`` stays at 50 MHz and scan shift at 25 MHz. The port budgets stay in
+nanoseconds, because the demosaic and colour correction stages and the register hub
+keep their own delays at the faster clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Ports
+     - Clock
+     - Outside the block, each way
+   * - ``pix_in_*``, ``pix_out_*``
+     - ``clk_pix``
+     - 3.4 ns of 7.09 ns
+   * - ``reg_*``
+     - ``clk_reg``
+     - 10 ns of 20 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - a quarter of the period, 10 ns in ``shift``, 1.77 ns under ``clk_pix`` in ``func``
+
+The latency is 19 cycles as in every revision, so the ISP's delay matching needs no
+change. In time it is 134.8 ns at 141 MHz against 161.7 ns at 117.5 MHz. The minimum
+reset length stays 24 ``clk_pix`` and 10 ``clk_reg`` cycles, which is 200 ns at these
+clocks. The memory test takes 145.3 us and tests the arrays at speed only when the chip
+drives ``clk_pix`` at 141.0 MHz.
+
+SRAM timing
+~~~~~~~~~~~
+
+At 7.09 ns the SRAM's read into its capture register meets setup only because each
+macro is clocked ahead of its capture registers (specification, section Speed grade
+141 MHz). The kit gives no minimum cycle time for the macro beyond the arcs of its
+Liberty views, so the grade's SRAM timing rests on those arcs alone. In the grade's layout every macro's clock
+leads its capture registers by 0.80 to 0.90 ns, 0.22 to 0.31 ns more than the least that
+its reads need at its own clock slew and output load, and the flow fails a layout whose
+lead falls under that minimum. The chip's clock does not reach these paths, which lie
+wholly inside the block.
+
+Power
+~~~~~
+
+Sign-off's power analysis gives 53.2 mW on the workload and 41.0 mW on the memory test
+at the typical corner (run release-1.2). It undercounts the SRAMs, because it weights
+each access energy of a macro's clock pin by the product of the enables' static
+probabilities as if they were independent, while the macro's enable is high exactly when
+a read or write is. From the bench's access counts and the Liberty's 68.9 pJ a read and
+80.0 pJ a write, the eight SRAMs take 24.7 mW on the workload (2.47 accesses a cycle)
+and 42.0 mW during the memory test (4 a cycle), against 7.6 mW and 20.6 mW in sign-off's
+figures. Budget with the count figures: about 70 mW for the block on the workload and
+about 62 mW during the memory test, at the typical corner. The static IR drop (section Power),
+0.13% and 0.15% of VDD in the two runs, rests on sign-off's analysis and was not
+recomputed with the larger SRAM current.
+
+The views of the grade are in ``build/handoff/cac_final_mbist_141/``, with the same
+files as those of the other revisions (section Views).

@@ -13,6 +13,8 @@ The block is one flat level, ``cac``, built from this repository in two revision
 ``base`` and ``final``, which adds fringe desaturation, and in a test revision of each,
 ``base_mbist`` and ``final_mbist``, which add a memory self-test (section Memory test).
 Release 1.0 is ``base`` and ``final``, and release 1.1 adds the two test revisions.
+Release 1.2 adds ``final_mbist_141``, ``final_mbist`` at 141 MHz for 60 frames per second
+(section Speed grade 141 MHz).
 Ports and registers are in the interface document (Adelboden-CAC interface).
 
 RTL freeze
@@ -736,3 +738,226 @@ those registers to the macro pins keep their timing. The added logic is estimate
 logic cell, so utilization was estimated at 52% to 54% in ``base_mbist`` and 56% to 58%
 in ``final_mbist``, before a trial synthesis set the floorplan check's bands of the
 test revisions.
+
+Speed grade 141 MHz
+-------------------
+
+A 60 fps scope model needs the corrector at 1920 x 1080 and 60 frames per second, 124.4
+Mpixel/s active. With the 50 fps grade's share of blanking (117.5 MHz for 103.7
+Mpixel/s, a ratio of 1.133) that is a pixel clock of 141.0 MHz, 7.09 ns at the slow
+corner with 5% OCV. The speed grade is one more revision, ``final_mbist_141``, built on
+the most complete function: ``final_mbist``'s sources with one more patch
+(``eco/final_mbist_141.patch``), signed off by ``signoff/cac_final_mbist_141.toml`` on
+the 141 MHz limits. The four released revisions stay exactly as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Revision
+     - Made from
+     - Constraints
+   * - ``final_mbist_141``
+     - ``final_mbist`` with ``eco/final_mbist_141.patch``
+     - ``constraints/func_141.sdc``, ``shift_141.sdc`` and ``flow_141.sdc``, which set
+       the pixel period and the crossing bound ahead of the common files
+
+What stays
+~~~~~~~~~~
+
+The grade is a drop-in for ``final_mbist`` in the same floorplan slot. It keeps the cell
+name ``cac``, every port, the register map (the ID register's revision field reads 5),
+``clk_reg`` at 50 MHz, scan shift at 25 MHz, the uncertainties of 255 ps for setup and
+50 ps for hold, the slow, typical and fast corners, and the outline, pin positions and
+SRAM placement, held by sign-off's frozen check against the base's routed layout. The
+latency stays 19 cycles after the window's last pixel, because the ISP's delay matching
+counts cycles, and one pixel is taken and given per clock. The memory test keeps its
+20,487 cycles, 145.3 us at 141 MHz.
+
+The port budgets stay in nanoseconds: 3.4 ns outside the block at the pixel input and
+output, and 10 ns each way at the register port. The abutting demosaic and colour
+correction stages and the register hub keep their own delays when the clock gets
+faster, so these budgets do not scale with the period. The crossings and the reset
+inputs are bounded to 7.0 ns, the specification's maximum delay, one pixel period less
+margin, in both modes. Static IR drop stays within 3% per rail, now at the higher clock.
+
+Where the period goes
+~~~~~~~~~~~~~~~~~~~~~
+
+Of the 7.09 ns, 255 ps go to the setup uncertainty. The scan flop's setup at the slow
+corner is 0.15 to 0.35 ns at the usual slews and up to 0.55 ns at a slow one, and OCV
+takes 5% of the divergent part of the launch and capture clock paths on each side, about
+0.1 ns with the register tree's insertion of about 1.6 ns. That leaves about 6.3 ns from
+a launching clock pin to a D pin, clock-to-output and the 5% late derate of the data
+path included. At 8.51 ns the same count gives about 7.7 ns, and the worst stage of
+``final_mbist``, vote stage 9, used 7.6 ns of it after routing (run record
+place-04), so the grade needs about 1.3 ns more from that stage and less from the
+others.
+
+The grade keeps ``final_mbist``'s logic and its stage table (section Pipeline). Each
+stage's worst path on the routed layouts at the slow corner, as the flow's stage report
+gives it (``make -f flow/flow.mk stages-final``), with the data delay from the launching
+clock pin and the setup slack (ns, run release-1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Stage
+     - ``final_mbist`` at 8.51 ns, delay
+     - grade at 7.09 ns, delay
+     - grade, slack
+   * - 2, window column
+     - 6.478
+     - 5.871
+     - +0.513
+   * - 3, sharpness sums
+     - 7.031
+     - 6.208
+     - +0.171
+   * - 7, normalization
+     - 6.917
+     - 6.001
+     - +0.364
+   * - 8, normalization
+     - 7.448
+     - 5.872
+     - +0.549
+   * - 9, vote candidates
+     - 7.615
+     - 6.249
+     - +0.226
+   * - 12, transfer multiplier
+     - 6.386
+     - 5.275
+     - +1.047
+   * - 16, desaturation products
+     - 6.330
+     - 5.863
+     - +0.494
+   * - SRAM read into the capture register
+     - 7.012
+     - 6.934
+     - +0.218
+   * - line-store write data
+     - 6.574
+     - 5.677
+     - +0.477
+   * - frame control counters
+     - 6.047
+     - 6.027
+     - +0.379
+
+The other stages have at least 0.69 ns of slack. Layout repair at the tighter clock found
+the 1.3 ns of stage 9 by sizing and buffering, so the grade needs no change of the RTL.
+A rebalancing of the RTL that met the placed bar (worst slack after global placement,
+before repair, within about 5% of the period) routed worse than the unchanged RTL, by
+1.7 ns of setup and 3.7 ns of recovery, and was not taken (run record place-05). The
+unchanged RTL misses that bar by 3.2 ns on the line-store write data, whose weak driver
+across the bank repair mends.
+
+SRAM read
+~~~~~~~~~
+
+``A_DOUT`` settles 6.42 to 6.73 ns after ``A_CLK`` at the slow corner over the Liberty's
+range of ``A_CLK`` slew and ``A_DOUT`` load, 6.74 to 7.07 ns with the late derate, so
+the read into the capture register meets 7.09 ns only because the SRAM is clocked ahead
+of its capture registers. For each bit the least lead of the SRAM's clock over its
+capture register is
+
+   L_min = 1.05 D(s, C) + P + t + U + (K_late - K_early) - R - T
+
+with D the Liberty's ``A_CLK`` to ``A_DOUT`` delay at the macro's own ``A_CLK`` slew s
+and that bit's load C in the layout, P the wire and any buffer to the capture register's
+D, t that register's setup, U the setup uncertainty, K_late - K_early the early derate on
+the capture register's clock branch, R the pessimism that the timer gives back on the
+two branches' common part, and T the period. At the Liberty's worst slew and load this
+is about 0.74 ns, and at 0.1 ns and 10 fF about 0.45 ns. The layout's slews of 0.064 ns
+and loads of 5 to 7.4 fF give minima of 0.54 to 0.58 ns. The flow works the minimum
+out for every bit after the tree, after its repair and after the ECO, fails a lead under
+it, and is seen to fail on the same layout with the period cut by 0.3 ns
+(``make sram-lead-bad``). Its margin equals the timer's slack of the read to within a
+picosecond on the repaired and routed nets.
+
+The lead is the capture registers' clock arrival less the SRAM's, so a shorter register
+tree shortens it one for one unless the SRAM branch shortens with it. Its upper end is
+set by the capture registers' hold at the fast corner, where ``A_DOUT`` takes at least
+2.35 ns, and by the SRAM inputs' setup, which has over 4.4 ns to spare. The kit gives no
+minimum cycle time for the macro beyond the Liberty's arcs and its 0.21 ns minimum pulse
+width at ``A_CLK``, so the grade's SRAM timing rests on those arcs.
+
+Clock tree
+~~~~~~~~~~
+
+The register tree is built by the same scripts as in every revision. At 7.09 ns it came
+out with 8 to 11 levels and 1.50 to 1.76 ns of insertion at the slow corner after the
+ECO, against 8 to 13 levels and 1.92 to 2.18 ns in ``final_mbist``, with the same skew of
+about 0.26 ns outside the SRAM branch, so OCV on divergent clock paths costs about 40 ps
+less. The SRAM branch keeps its three levels (0.77 to 0.79 ns), and the SRAM lead fell
+with the register tree from 1.22 to 1.37 ns to 0.80 to 0.90 ns. The flow reports
+insertion and skew for every branch, the SRAM branch, the ungated tree and each clock
+gate's, after the tree, after its repair and after the ECO. No further change pays: the
+gated branches' skew is at most 0.24 ns, a shorter register tree would shrink the SRAM
+lead one for one below what the reads need, and the reads already meet the period with
+0.22 ns to spare.
+
+Reset release
+~~~~~~~~~~~~~
+
+The synchronized ``rst_pix_n`` leaves ``u_pix_reset`` and reaches the clears of 5,007
+pixel-domain flops through the buffer tree that the layout's repair builds for slew,
+fanout and the recovery check, about 1,000 buffers in up to 21 levels. The release
+reaches the clears 2.5 to 6.7 ns after the clock edge at the slow corner, and since the
+registers' clock arrives about 1.6 ns after the synchronizer's launch, the worst recovery
+slack is +1.29 ns in ``func`` at the slow corner and the worst removal slack +0.27 ns at
+the fast corner (sign-off). Every region is therefore released in the same cycle, and
+no second synchronizer stage or hand-built tree is needed. In ``shift`` the reset port
+reaches the clears through the synchronizer's bypass, bounded to 7.0 ns, with +1.14 ns
+of recovery slack. The flow reports the tree's levels, buffers and arrivals by unit
+after repair and after the ECO.
+
+Power
+~~~~~
+
+Power scales with the clock. On the workload, sign-off's power analysis gives 53.2 mW at
+the typical corner against 44.4 mW at 8.51 ns, and on the fault-free memory test 41.0 mW
+against 34.6 mW. Both are measured from bench runs at 7.09 ns (run release-1.2).
+
+The analysis weights each of the SRAM clock pin's energies by the product of the static
+probabilities of ``A_MEN``, ``A_WEN`` and ``A_REN``, as if the three were independent.
+In the design ``A_MEN`` is high exactly when one of the other two is, so every access is
+counted at a fraction of its energy, less the rarer the accesses. The SRAM power is
+therefore also worked out from the bench's own count of reads and writes in the power
+window and the Liberty's energy of an access at the typical corner, 68.9 pJ a read and
+80.0 pJ a write (``scripts/sram_power.py``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run at 7.09 ns
+     - accesses per cycle
+     - SRAMs from counts
+     - SRAMs in sign-off's figure
+   * - workload
+     - 2.47
+     - 24.7 mW
+     - 7.6 mW
+   * - memory test
+     - 4.00
+     - 42.0 mW
+     - 20.6 mW
+
+The block's power is budgeted with the count figure in place of sign-off's SRAM share,
+about 70 mW on the workload and about 62 mW on the memory test (integration notes,
+section Speed grade 141 MHz). Static IR drop stays far within 3% per rail in both runs
+(0.13% and 0.15% on VDD). It rests on the same analysis and so undercounts the macros'
+current, by about 17 mW on the workload and 21 mW in the memory test. A drop recomputed
+with that current was not run, and the integration notes say so.
+
+Floorplan of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No pin, macro or outline changes, and the grade's netlist fills the same area as
+``final_mbist``'s: 56.6% by the plan's definition in the trial synthesis, so the
+floorplan check holds it to the same band of 55% to 59%.
