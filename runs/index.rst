@@ -206,3 +206,25 @@ recorded every figure again as it stands.
      - 0
      - 607,982 (final 636,386, base_mbist 639,162, final_mbist 666,856)
      - :doc:`release-1.1.1`
+   * - place-04
+     - 0a8bb4d
+     - speed grade trial at 7.09 ns, final_mbist's RTL, to GDS; sign-off timing and
+       electrical, power and IR; placed -3.223 before repair
+     - +0.216
+     - 0.00
+     - +0.069
+     - 0 before detailed routing
+     -
+     - 676,575
+     - :doc:`place-04-grade-trial`
+   * - place-05
+     - RTL rebalanced on 0a8bb4d (not committed)
+     - speed grade with rebalanced RTL to GDS; placed -0.205 before repair, routed
+       timing failed, not taken
+     - -1.706
+     -
+     - +0.051
+     - 27 before detailed routing
+     -
+     - 698,332
+     - :doc:`place-05-grade-rebalance`
