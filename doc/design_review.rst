@@ -418,3 +418,121 @@ bench of commit 75f5f69 and of run release-1.1.1.
      - The reset lengths are stated to cover the three handshakes and the request to
        send again. The count stands in the specification alone.
      - ``test=mbist`` (resets of the minimum length), passes
+
+Speed grade 141 MHz
+-------------------
+
+The plan of the speed grade was reviewed once before any work on it, and rows 55 to 59
+are its findings. Rows 60 to 68 come from a second review of the specification's
+section Speed grade 141 MHz, from the requirements and the specification alone, after
+the trial and before the release run. Results are those of run release-1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 55
+     - Vote stage 9 needs about 7.5 ns at the slow corner, against about 6.3 ns that a
+       stage has at 7.09 ns, and other stages miss by less.
+     - serious
+     - A trial at 7.09 ns first. Layout repair at the tighter clock took stage 9 to
+       6.25 ns of data delay. An RTL rebalancing met the placed bar but routed worse and
+       was not taken.
+     - runs place-04 and place-05, and sign-off timing of run release-1.2, passes; the
+       placed bar is missed by 3.2 ns before repair
+   * - 56
+     - The read's slack is about L - 0.74 ns at the Liberty's worst slew and load, so a
+       lead floor of 0.6 ns fails, and a shorter register tree shortens the lead.
+     - serious
+     - Each macro's least lead from the Liberty at its own ``A_CLK`` slew and
+       ``A_DOUT`` load, reported after the tree, its repair and the ECO, and a layout
+       under it fails. A copy with the period 0.3 ns shorter must fail.
+     - own check ``sram-lead`` and sign-off timing of the reads in run release-1.2,
+       margins 0.218 to 0.313 ns, passes
+   * - 57
+     - The synchronized ``rst_pix_n`` reaches its flops about 6.5 ns after the port, a
+       recovery path of about 6.8 to 7.0 ns that has no slack at 7.09 ns.
+     - serious
+     - The trial lists recovery and removal endpoints. The release tree that repair
+       builds meets recovery with +1.29 ns, so no second stage or own tree is added.
+     - sign-off timing in ``func`` and ``shift`` (run release-1.2) and ``test=resets``
+       at 7.09 ns, passes
+   * - 58
+     - The Liberty's energies give about 42 mW for the four accessed macros alone during
+       the memory test at 141 MHz, above the 17.2 mW that sign-off reported at 117.5 MHz.
+     - serious
+     - Both runs' power and IR measured at 7.09 ns, and the SRAM power worked out from
+       the bench's access counts and the Liberty's energies beside sign-off's figure,
+       with the one to budget with.
+     - power and IR runs of release-1.2 and ``scripts/sram_power.py``, passes
+   * - 59
+     - A reset length stated in nanoseconds would not follow the faster clock.
+     - lesser
+     - The lengths stay in cycles of both clocks, 200 ns at the grade's clocks.
+     - ``test=resets`` at 7.09 ns with resets of the minimum length, passes
+   * - 60
+     - At a lead of 0.80 ns the hold of the SRAM inputs at the slow corner is met only
+       with wire and hold cells (-0.09 ns without them on ``A_DIN``), and the
+       specification named only the read as a bound on the lead.
+     - lesser
+     - The bound is stated beside the read's, with sign-off's hold check as its cover.
+     - sign-off hold at the slow corner in run release-1.2, passes
+   * - 61
+     - The lead's upper end quoted ``A_DOUT`` at 2.35 ns at the fast corner, the rising
+       arc only. It falls after 2.32 ns, 2.20 ns with the early derate.
+     - lesser
+     - The figure and the derived upper end of about 2.1 ns corrected.
+     - specification, section Speed grade 141 MHz
+   * - 62
+     - The SRAM's minimum pulse width was quoted from the typical view (0.21 ns). The slow
+       view gives 0.40 ns.
+     - lesser
+     - Corrected, against a half period of 3.55 ns.
+     - sign-off pulse width check of run release-1.2, passes
+   * - 63
+     - The lead formula's derate term, read as written, left out the late derate of the
+       SRAM's branch and came out 0.04 ns low.
+     - lesser
+     - The text says that the lead is taken between late arrivals, which holds that
+       derate. The flow's minimum equals the timer's slack to under 1 ps.
+     - own check ``sram-lead``, passes
+   * - 64
+     - Three sections gave ``A_DOUT``'s delay differently (6.4 to 6.6 ns, 6.42 to 6.73 ns),
+       and the 1.1 ns left for the capture register holds at 8.51 ns only.
+     - lesser
+     - Rise and fall ranges given once for the grade, and the older figures marked as
+       those of 8.51 ns.
+     - specification, section Speed grade 141 MHz
+   * - 65
+     - The first honoured start of frame after ``rst_pix_n`` depends on the clocks'
+       ratio, and 24 cycles had not been checked at 7.09 ns and 20 ns.
+     - lesser
+     - The bench runs the start-of-frame sweep after ``rst_pix_n`` at 7.09 ns. It saw
+       the first start honoured 16 cycles after the release.
+     - ``test=resets`` (seeds 1 to 3) at 7.09 ns, starts of frame in cycles 1 to 20, 23
+       and 24 after the release, passes
+   * - 66
+     - The IR drop of the grade rests on sign-off's power, which undercounts the SRAMs
+       by 17 mW on the workload and 21 mW in the memory test, and VSS was not given.
+     - lesser
+     - VSS given. A drop with the SRAMs' current from the counts was not run and is
+       listed as open.
+     - not covered
+   * - 67
+     - The test program's wait of 176 us for ``BUSY`` would fail a good test below
+       117.1 MHz, and the grade may run slower than 141 MHz.
+     - lesser
+     - The wait is given as 20,487 ``clk_pix`` cycles plus 1 us.
+     - interface, section Memory test
+   * - 68
+     - The grade's register tree is 0.42 ns shorter than ``final_mbist``'s, so its pixel
+       outputs change earlier, and a chip timed with ``final_mbist``'s views could miss
+       hold.
+     - lesser
+     - The integration notes tell the chip to time the grade with its own views.
+     - integration notes, section Speed grade 141 MHz

@@ -660,10 +660,18 @@ keep their own delays at the faster clock.
      - a quarter of the period, 10 ns in ``shift``, 1.77 ns under ``clk_pix`` in ``func``
 
 The latency is 19 cycles as in every revision, so the ISP's delay matching needs no
-change. In time it is 134.8 ns at 141 MHz against 161.7 ns at 117.5 MHz. The minimum
-reset length stays 24 ``clk_pix`` and 10 ``clk_reg`` cycles, which is 200 ns at these
-clocks. The memory test takes 145.3 us and tests the arrays at speed only when the chip
-drives ``clk_pix`` at 141.0 MHz.
+change. In time it is 134.8 ns at 141 MHz against 161.7 ns at 117.5 MHz. The blanking
+rules stay in cycles, and 60 frames per second at 141.0 MHz leave the same 2,350,000
+cycles a frame as 50 at 117.5 MHz. The minimum reset length stays 24 ``clk_pix`` and 10
+``clk_reg`` cycles, which is 200 ns at these clocks, so a reset counter on ``clk_pix``
+needs 29 cycles. The memory test takes 145.3 us, and a test program waits up to 146.3 us
+for ``BUSY`` to fall. It tests the arrays at speed only when the chip drives ``clk_pix``
+at 141.0 MHz.
+
+The grade's clock tree is shorter than ``final_mbist``'s: its registers see ``clk_pix``
+1.50 to 1.76 ns after the port at the slow corner, against 1.92 to 2.18 ns, so its pixel
+outputs change about 0.4 ns earlier after the clock edge. The chip must time the grade
+with its own views, not with ``final_mbist``'s.
 
 SRAM timing
 ~~~~~~~~~~~

@@ -522,7 +522,8 @@ program uses this sequence:
      - start
    * - 4
      - read ``MBIST_STATUS`` until ``BUSY`` = 0
-     - at most 176 us: the test, plus under 1 us for the two crossings
+     - at most 20,487 ``clk_pix`` cycles plus 1 us for the two crossings, 176 us at
+       117.5 MHz and 146.3 us at 141.0 MHz
    * - 5
      - read ``MBIST_STATUS`` and ``MBIST_FAIL``
      - pass when ``DONE`` = 1, ``FAIL`` = 0 and ``RUNS`` has grown by one

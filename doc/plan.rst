@@ -774,6 +774,15 @@ latency stays 19 cycles after the window's last pixel, because the ISP's delay m
 counts cycles, and one pixel is taken and given per clock. The memory test keeps its
 20,487 cycles, 145.3 us at 141 MHz.
 
+After ``rst_pix_n`` the pixel domain fetches the held set through both clocks, so the
+first honoured start of frame moves with the clocks' ratio, and each ``clk_reg`` cycle of
+the fetch now costs 2.82 ``clk_pix`` cycles instead of 2.35. The interface document
+keeps 24 ``clk_pix`` cycles (section Resets). At 7.09 ns and 20 ns the earliest start of
+frame that the bench saw honoured came 16 cycles after the release (15 at 8.51 ns), and
+the runs ``test=resets`` put a start of frame in each of the first 20 cycles after the
+release and at cycles 23 and 24, where it must be honoured, at random phases of the two
+clocks.
+
 The port budgets stay in nanoseconds: 3.4 ns outside the block at the pixel input and
 output, and 10 ns each way at the register port. The abutting demosaic and colour
 correction stages and the register hub keep their own delays when the clock gets
@@ -785,7 +794,7 @@ Where the period goes
 ~~~~~~~~~~~~~~~~~~~~~
 
 Of the 7.09 ns, 255 ps go to the setup uncertainty. The scan flop's setup at the slow
-corner is 0.15 to 0.35 ns at the usual slews and up to 0.55 ns at a slow one, and OCV
+corner is 0.30 to 0.35 ns at the usual slews and up to 0.55 ns at a slow one, and OCV
 takes 5% of the divergent part of the launch and capture clock paths on each side, about
 0.1 ns with the register tree's insertion of about 1.6 ns. That leaves about 6.3 ns from
 a launching clock pin to a D pin, clock-to-output and the 5% late derate of the data
@@ -859,19 +868,22 @@ across the bank repair mends.
 SRAM read
 ~~~~~~~~~
 
-``A_DOUT`` settles 6.42 to 6.73 ns after ``A_CLK`` at the slow corner over the Liberty's
-range of ``A_CLK`` slew and ``A_DOUT`` load, 6.74 to 7.07 ns with the late derate, so
-the read into the capture register meets 7.09 ns only because the SRAM is clocked ahead
-of its capture registers. For each bit the least lead of the SRAM's clock over its
-capture register is
+``A_DOUT`` rises 6.42 to 6.73 ns and falls 6.31 to 6.59 ns after ``A_CLK`` at the slow
+corner over the Liberty's range of ``A_CLK`` slew and ``A_DOUT`` load, up to 7.07 ns
+with the late derate. The 6.4 to 6.6 ns and the 1.1 ns left for the capture register in
+the sections Pipeline and Floorplan hold at 8.51 ns only. At 7.09 ns the read into the
+capture register meets the period only because the SRAM is clocked ahead of its capture
+registers. For each bit the least lead of the SRAM's clock over its capture register is
 
    L_min = 1.05 D(s, C) + P + t + U + (K_late - K_early) - R - T
 
 with D the Liberty's ``A_CLK`` to ``A_DOUT`` delay at the macro's own ``A_CLK`` slew s
 and that bit's load C in the layout, P the wire and any buffer to the capture register's
-D, t that register's setup, U the setup uncertainty, K_late - K_early the early derate on
-the capture register's clock branch, R the pessimism that the timer gives back on the
-two branches' common part, and T the period. At the Liberty's worst slew and load this
+D, t that register's setup, U the setup uncertainty, R the pessimism that the timer
+gives back on the two branches' common part, and T the period. The lead L is taken
+between late arrivals, the capture register's K_late less the SRAM's, so it already
+holds the late derate of the SRAM's branch, and K_late - K_early adds the early derate
+of the capture register's branch, about 5% of its 1.6 ns. At the Liberty's worst slew and load this
 is about 0.74 ns, and at 0.1 ns and 10 fF about 0.45 ns. The layout's slews of 0.064 ns
 and loads of 5 to 7.4 fF give minima of 0.54 to 0.58 ns. The flow works the minimum
 out for every bit after the tree, after its repair and after the ECO, fails a lead under
@@ -880,11 +892,18 @@ it, and is seen to fail on the same layout with the period cut by 0.3 ns
 picosecond on the repaired and routed nets.
 
 The lead is the capture registers' clock arrival less the SRAM's, so a shorter register
-tree shortens it one for one unless the SRAM branch shortens with it. Its upper end is
-set by the capture registers' hold at the fast corner, where ``A_DOUT`` takes at least
-2.35 ns, and by the SRAM inputs' setup, which has over 4.4 ns to spare. The kit gives no
-minimum cycle time for the macro beyond the Liberty's arcs and its 0.21 ns minimum pulse
-width at ``A_CLK``, so the grade's SRAM timing rests on those arcs.
+tree shortens it one for one unless the SRAM branch shortens with it. A short lead also
+cuts the hold of the SRAM inputs at the slow corner (1.03 ns on ``A_DIN`` at the
+layout's slews), which the write-data, address and enable registers launch on the
+register tree: at a lead of 0.80 ns the hold is met only with the wire and the hold
+cells in front of the pins, where ``final_mbist``'s 1.22 ns left 0.31 ns without them.
+Sign-off's hold check covers these pins, and its worst hold slack at the slow corner
+is +0.27 ns. The lead's upper end is set by the capture registers' hold at the fast
+corner, where ``A_DOUT`` falls at least 2.32 ns after ``A_CLK`` (2.20 ns with the early
+derate), which allows a lead of about 2.1 ns, and by the SRAM inputs' setup, which has
+over 4.4 ns to spare. The kit gives no minimum cycle time for the macro beyond the
+Liberty's arcs and the minimum pulse width at ``A_CLK``, 0.40 ns at the slow corner
+against a half period of 3.55 ns, so the grade's SRAM timing rests on those arcs.
 
 Clock tree
 ~~~~~~~~~~
@@ -951,7 +970,7 @@ window and the Liberty's energy of an access at the typical corner, 68.9 pJ a re
 The block's power is budgeted with the count figure in place of sign-off's SRAM share,
 about 70 mW on the workload and about 62 mW on the memory test (integration notes,
 section Speed grade 141 MHz). Static IR drop stays far within 3% per rail in both runs
-(0.13% and 0.15% on VDD). It rests on the same analysis and so undercounts the macros'
+(VDD 0.13% and 0.15%, VSS 0.07% and 0.10%). It rests on the same analysis and so undercounts the macros'
 current, by about 17 mW on the workload and 21 mW in the memory test. A drop recomputed
 with that current was not run, and the integration notes say so.
 
