@@ -108,7 +108,8 @@ foreach inst [$block getInsts] {
 # Data path delay of each group's worst endpoint: the arrival at the endpoint
 # less the path's first arrival, which is the ideal clock edge before the tree
 # and after it the clock arrival at the launching register or SRAM, since a
-# path from an SRAM starts at its output
+# path from an SRAM starts at its output. A crossing's bound ignores the
+# launching clock's latency, so there the first arrival stands.
 proc path_delay {pin_name} {
     set path [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay max -group_path_count 1] 0]
     if {$path eq ""} {
@@ -123,7 +124,7 @@ proc path_delay {pin_name} {
         foreach clock_pin {CLK A_CLK} {
             set pin [get_pins -quiet $start_inst/$clock_pin]
             if {[llength $pin]} {
-                set launch [get_property $pin arrival_max_rise]
+                set launch [expr {min($launch, [get_property $pin arrival_max_rise])}]
             }
         }
     }
