@@ -694,7 +694,7 @@ each access energy of a macro's clock pin by the product of the enables' static
 probabilities as if they were independent, while the macro's enable is high exactly when
 a read or write is. From the bench's access counts and the Liberty's 68.9 pJ a read and
 80.0 pJ a write, the eight SRAMs take 24.7 mW on the workload (2.47 accesses a cycle)
-and 42.0 mW during the memory test (4 a cycle), against 7.6 mW and 20.6 mW in sign-off's
+and 42.0 mW during the memory test (4 a cycle), against 7.7 mW and 20.6 mW in sign-off's
 figures. Budget with the count figures: about 70 mW for the block on the workload and
 about 62 mW during the memory test, at the typical corner. The static IR drop (section Power),
 0.13% and 0.15% of VDD in the two runs, rests on sign-off's analysis and was not

@@ -961,7 +961,7 @@ window and the Liberty's energy of an access at the typical corner, 68.9 pJ a re
    * - workload
      - 2.47
      - 24.7 mW
-     - 7.6 mW
+     - 7.7 mW
    * - memory test
      - 4.00
      - 42.0 mW
@@ -979,4 +979,10 @@ Floorplan of the speed grade
 
 No pin, macro or outline changes, and the grade's netlist fills the same area as
 ``final_mbist``'s: 56.6% by the plan's definition in the trial synthesis, so the
-floorplan check holds it to the same band of 55% to 59%.
+floorplan check holds it to the same band of 55% to 59%. The routed grade (run
+release-1.2) keeps the floorplan of every revision:
+
+.. image:: images/layout_final_mbist_141.png
+   :width: 600
+   :alt: routed speed grade: the eight SRAMs in two columns of four facing two channels,
+         the pixel band between the pairs, vote, transfer and desaturation in the east strip
