@@ -610,7 +610,11 @@ in video, while the datapath stands still, gated as in blanking. We measure the 
 power and static IR drop on the routed test revisions from the activity of the bench's
 memory test run, and the drop must stay within the budget of section Power like the
 functional figures. The test's figures are recorded in the run record of the release run
-of release 1.1 and in the README (section Status).
+of release 1.1 and in the README (section Status). Sign-off's power analysis undercounts
+each SRAM access (section Speed grade 141 MHz, Power). By the bench's access counts and
+the Liberty's energies the eight SRAMs take about 35.0 mW during the test and 20.6 mW in
+video at 117.5 MHz, against sign-off's 17.2 mW and 6.4 mW, and the block's budget should
+use the larger figures.
 
 In ``shift`` the test revisions select no macro, whatever the chains hold, because
 every macro's enable is held low while ``scan_en`` is 1.
