@@ -5,8 +5,9 @@ One row per run. Slack is at the slow corner for setup and the fast corner for h
 ns, as the stage reports it. Area is the standard-cell area without the macros.
 ``signoff.csv`` holds the figures that run release-1.1 (commit 6b58ef7) recorded for all
 four revisions, which the sign-off command's record check compares every later run
-with. Release 1.0's rows are those of run release-1.0, unchanged, and run release-1.1.1
-recorded every figure again as it stands.
+with. Release 1.0's rows are those of run release-1.0, unchanged, and runs release-1.1.1
+and release-1.2 recorded every figure again as it stands. The speed grade's rows come
+from run release-1.2.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,17 @@ recorded every figure again as it stands.
      -
      - 698,332
      - :doc:`place-05-grade-rebalance`
+   * - release-1.2
+     - 347dfb1
+     - all five revisions from a clean clone with the 141 MHz speed grade; SIGNOFF PASS
+       for all five, the four released DEFs as released
+     - +0.882 (final +0.995, base_mbist +1.085, final_mbist +0.171, final_mbist_141
+       +0.216)
+     - 0.00
+     - +0.082 (final +0.086, base_mbist +0.084, final_mbist +0.082, final_mbist_141
+       +0.069)
+     - 0 before detailed routing
+     - 0
+     - 607,982 (final 636,386, base_mbist 639,162, final_mbist 666,856,
+       final_mbist_141 676,575)
+     - :doc:`release-1.2`
