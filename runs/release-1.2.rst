@@ -131,7 +131,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit 5d72bf5 with an empty HOME passed in 1,169 s,
-beside a whole sign-off run of the grade. It runs the function checks, synthesis,
+beside a whole sign-off run of the grade, and on one of ae66455, whose changes after
+347dfb1 are documents, records and a report of the flow, in 1,091 s alone. It runs the function checks, synthesis,
 placement, the early sign-off run, the floorplan check, the placed netlist's equivalence
 and the own checks of both test revisions and the grade side by side. The code that CI
 builds is the same in 347dfb1.
