@@ -222,9 +222,10 @@ def stage_slacks(path):
     """Setup slack and data delay of every unit and stage group."""
     groups = {}
     for line in read(path).splitlines():
-        match = re.match(r"(u_\w+|top)\s+(.+?)\s{2,}setup\s+(\d+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s", line)
+        match = re.match(r"(u_\w+|top)\s+(.+?)\s{2,}setup\s+(\d+)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+|-)\s", line)
         if match:
-            groups[(match.group(1), match.group(2))] = (float(match.group(5)), float(match.group(6)))
+            delay = None if match.group(6) == "-" else float(match.group(6))
+            groups[(match.group(1), match.group(2))] = (float(match.group(5)), delay)
     if not groups:
         raise Failure("%s: no setup groups read" % path)
     return groups
@@ -278,16 +279,11 @@ def main():
 
     note = NOTES[arguments["note"]]
     names = (note["before"], arguments["note"])
+    items = ("run", "signoff", "synth", "placed", "def") + (("stages",) if note.get("stages") else ())
     missing = ["--%s-%s" % (revision.replace("_", "-"), item) for revision in names
-               for item in ("run", "signoff", "synth", "placed", "def") if arguments["%s_%s" % (revision, item)] is None]
+               for item in items if arguments["%s_%s" % (revision, item)] is None]
     if missing:
         parser.error("the note of %s needs %s" % (arguments["note"], " ".join(missing)))
-
-    if note.get("stages"):
-        missing = ["--%s-stages" % revision.replace("_", "-") for revision in names
-                   if arguments["%s_stages" % revision] is None]
-        if missing:
-            parser.error("the note of %s needs %s" % (arguments["note"], " ".join(missing)))
 
     try:
         before, after = (revision_data(arguments, revision) for revision in names)
@@ -361,7 +357,12 @@ def main():
             cells = []
             for data in (before, after):
                 found = data["stages"].get(key)
-                cells.append("%s, %.3f" % (signed(found[0]), found[1]) if found else "none")
+                if not found:
+                    cells.append("none")
+                elif found[1] is None:
+                    cells.append("%s, no path" % signed(found[0]))
+                else:
+                    cells.append("%s, %.3f" % (signed(found[0]), found[1]))
             rows.append(["``%s`` %s" % key] + cells)
         lines += table(["Group", "%s slack, delay" % first, "%s slack, delay" % second], rows)
 
