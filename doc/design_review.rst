@@ -513,9 +513,12 @@ the trial and before the release run. Results are those of run release-1.2.
        ratio, and 24 cycles had not been checked at 7.09 ns and 20 ns.
      - lesser
      - The bench runs the start-of-frame sweep after ``rst_pix_n`` at 7.09 ns. It saw
-       the first start honoured 16 cycles after the release.
+       the first start honoured 16 cycles after the release. The specification derives
+       the bound from the fetch's synchronizers and the crossing bound: edge 18 at
+       7.09 ns and edge 17 at 8.51 ns.
      - ``test=resets`` (seeds 1 to 3) at 7.09 ns, starts of frame in cycles 1 to 20, 23
-       and 24 after the release, passes
+       and 24 after the release, passes; the bound is derived in the specification,
+       section Speed grade 141 MHz, and not asserted
    * - 66
      - The IR drop of the grade rests on sign-off's power, which undercounts the SRAMs
        by 17 mW on the workload and 21 mW in the memory test, and VSS was not given.

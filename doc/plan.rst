@@ -777,11 +777,47 @@ counts cycles, and one pixel is taken and given per clock. The memory test keeps
 After ``rst_pix_n`` the pixel domain fetches the held set through both clocks, so the
 first honoured start of frame moves with the clocks' ratio, and each ``clk_reg`` cycle of
 the fetch now costs 2.82 ``clk_pix`` cycles instead of 2.35. The interface document
-keeps 24 ``clk_pix`` cycles (section Resets). At 7.09 ns and 20 ns the earliest start of
-frame that the bench saw honoured came 16 cycles after the release (15 at 8.51 ns), and
-the runs ``test=resets`` put a start of frame in each of the first 20 cycles after the
-release and at cycles 23 and 24, where it must be honoured, at random phases of the two
-clocks.
+keeps 24 ``clk_pix`` cycles (section Resets), and the fetch bounds the first honoured
+start as follows, with the handshake idle and a committed set held. Count the
+``clk_pix`` edges after ``rst_pix_n`` rises at the port. The reset synchronizer's first
+flop takes the release at edge 1, or at edge 2 where the release falls inside its
+recovery window, so the domain leaves reset after edge 3 at the latest and ``need`` rises
+at edge 4. ``need`` reaches ``clk_reg`` within the crossing bound D, is sampled by the
+first ``clk_reg`` edge after that and passes the second synchronizer flop one ``clk_reg``
+period R later, and the offer rises one period after that, at most D + 3R after edge 4.
+The offer reaches ``clk_pix`` within D, so the first synchronizer flop takes it at edge
+F, at most 4 + floor((2D + 3R)/P) + 1 with P the ``clk_pix`` period, the second at F + 1 and ``offer_seen`` at F + 2.
+The set is captured in the next cycle, and a start of frame sampled at edge F + 3 is the
+first that finds it held. The first honoured start of frame is therefore sampled by edge
+8 + floor((2D + 3R)/P) at the latest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Clocks
+     - P
+     - D
+     - bound
+     - bench, ``test=resets``
+   * - 117.5 MHz and 50 MHz
+     - 8.51 ns
+     - 8.5 ns
+     - edge 17
+     - first honoured at 15
+   * - 141 MHz and 50 MHz
+     - 7.09 ns
+     - 7.0 ns
+     - edge 18
+     - first honoured at 16
+
+Both bounds lie well inside the interface's 24 cycles. The bench's starts come earlier,
+because the routed crossing delays are far below D and most clock phases wait less than
+a whole period at each synchronizer. The runs ``test=resets`` put a
+start of frame in each of the first 20 cycles after the release and at cycles 23 and 24,
+where it must be honoured, at random phases of the two clocks. They accept either
+outcome before cycle 24, so the bound itself is derived here and not asserted by the
+bench.
 
 The port budgets stay in nanoseconds: 3.4 ns outside the block at the pixel input and
 output, and 10 ns each way at the register port. The abutting demosaic and colour
