@@ -242,12 +242,24 @@ test-power:
 # counts and the Liberty's energy per access at the power corner
 SRAM_TYP_LIB := $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 PIX_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+SRAM_IR_DIR = build/sram_ir
 
+# Sign-off's power analysis undercounts the SRAM accesses, so the static drop
+# is worked out again with every macro topped up to a busy macro's power from
+# the counts. In the workload the eight macros share the accesses; in the
+# memory test four are busy at a time, and taking all eight as busy bounds
+# the drop of either group.
 sram-power:
+	mkdir -p $(SRAM_IR_DIR)
 	python3 scripts/sram_power.py --log build/signoff/$(BUILD_NAME)/activity/run.log \
-	    --liberty $(SRAM_TYP_LIB) --period $(PIX_PERIOD)
+	    --liberty $(SRAM_TYP_LIB) --period $(PIX_PERIOD) --instances build/signoff/$(BUILD_NAME)/power/instances.tsv \
+	    --include $(SIGNOFF_CONFIG) --config $(SRAM_IR_DIR)/$(BUILD_NAME).toml
 	python3 scripts/sram_power.py --log build/signoff/$(BUILD_NAME)_test_power/activity/run.log \
-	    --liberty $(SRAM_TYP_LIB) --period $(PIX_PERIOD)
+	    --liberty $(SRAM_TYP_LIB) --period $(PIX_PERIOD) --instances build/signoff/$(BUILD_NAME)_test_power/power/instances.tsv \
+	    --busy 4 --include $(SIGNOFF_CONFIG) --config $(SRAM_IR_DIR)/$(BUILD_NAME)_test.toml
+	signoff run $(SRAM_IR_DIR)/$(BUILD_NAME).toml --only power,ir -j 7 --out build/signoff/$(BUILD_NAME)_sram_ir
+	signoff run $(SRAM_IR_DIR)/$(BUILD_NAME)_test.toml --only power,ir -D power_run=test=mbist -j 7 \
+	    --out build/signoff/$(BUILD_NAME)_test_sram_ir
 
 # Views for the chip's integration, read back and checked
 # Each revision's views are read back, and each check must fail on its bad input.

@@ -17,9 +17,12 @@ class Failure(Exception):
 
 
 def clock_energies(liberty):
-    """Rise energies of A_CLK (pJ) by their when condition, and the leakage (nW)."""
+    """Cell name, rise energies of A_CLK (pJ) by their when condition, and the leakage (nW)."""
     with open(liberty) as handle:
         text = handle.read()
+    cell = re.search(r"^cell\((\w+)\)", text, re.M)
+    if not cell:
+        raise Failure("%s: no cell" % liberty)
     if '"1e-12 * J/toggle' not in text or 'leakage_power_unit            : "1nW"' not in text:
         raise Failure("%s: energies not in pJ or leakage not in nW" % liberty)
     pin = re.search(r"pin\(A_CLK\)\s*\{(.*?)\n   \}", text, re.S)
@@ -32,7 +35,7 @@ def clock_energies(liberty):
     leakage = re.search(r"^\s*cell_leakage_power\s*:\s*([0-9.]+)\s*;", text, re.M)
     if READ_WHEN not in energies or WRITE_WHEN not in energies or not leakage:
         raise Failure("%s: no read or write energy at A_CLK, or no leakage" % liberty)
-    return energies[READ_WHEN], energies[WRITE_WHEN], float(leakage.group(1))
+    return cell.group(1), energies[READ_WHEN], energies[WRITE_WHEN], float(leakage.group(1))
 
 
 def run_counts(log):
@@ -53,15 +56,50 @@ def run_counts(log):
     return window, int(counts[0][0]), int(counts[0][1])
 
 
+def signoff_share(instances, cell):
+    """Each macro instance's power (mW) in sign-off's instance table of the same run."""
+    powers = []
+    with open(instances) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+            raise Failure("%s: not an instance power table" % instances)
+        total = header.index("total_w")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[1] == cell:
+                powers.append(float(fields[total]) * 1e3)
+    if len(powers) != MACROS:
+        raise Failure("%s: %d instances of %s, expected %d" % (instances, len(powers), cell, MACROS))
+    return powers
+
+
+def write_config(path, include, cell, added, source, busy):
+    with open(path, "w") as handle:
+        handle.write("# Written by scripts/sram_power.py from %s; do not edit.\n" % source)
+        handle.write("# Every macro is topped up from sign-off's mean share to the power of a busy macro,\n")
+        handle.write("# with the counted accesses shared by %d of the %d.\n" % (busy, MACROS))
+        handle.write('include = ["%s"]\n\n[power]\nmacro_mw.%s = %.4f\n' % (include, cell, added))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", required=True, help="bench log of the power run")
     parser.add_argument("--liberty", required=True, help="the SRAM's Liberty at the power corner")
     parser.add_argument("--period", type=float, required=True, help="pixel clock period of the run (ns)")
+    parser.add_argument("--instances", help="sign-off's instance power table of the same run")
+    parser.add_argument("--busy", type=int, default=MACROS,
+                        help="macros that share the accesses at one time (default: all)")
+    parser.add_argument("--include", help="configuration for the IR run, with --config")
+    parser.add_argument("--config", help="write an IR configuration that adds the missing SRAM power")
     arguments = parser.parse_args()
+    if bool(arguments.config) != bool(arguments.include) or (arguments.config and not arguments.instances):
+        parser.error("--config needs --include and --instances")
+    if not 1 <= arguments.busy <= MACROS:
+        parser.error("--busy must be 1 to %d" % MACROS)
     try:
-        read_energy, write_energy, leakage = clock_energies(arguments.liberty)
+        cell, read_energy, write_energy, leakage = clock_energies(arguments.liberty)
         window, reads, writes = run_counts(arguments.log)
+        shares = signoff_share(arguments.instances, cell) if arguments.instances else None
     except (Failure, OSError) as error:
         print("sram_power: FAIL: %s" % error)
         return 1
@@ -76,6 +114,24 @@ def main():
           % (reads, read_energy, writes, write_energy, (reads + writes) / cycles))
     print("sram_power: %.2f mW in accesses and %.4f mW of leakage, %.2f mW for the %d macros"
           % (dynamic, static, dynamic + static, MACROS))
+    if shares is None:
+        return 0
+
+    # A busy macro takes its share of the accesses, and the static drop is
+    # then worked out as if every macro were busy, which bounds each group.
+    busy = dynamic / arguments.busy + leakage * 1e-6
+    mean = sum(shares) / len(shares)
+    added = busy - mean
+    print("sram_power: sign-off gives the macros %.2f mW, %.3f to %.3f mW each"
+          % (sum(shares), min(shares), max(shares)))
+    print("sram_power: a busy macro takes %.3f mW with %d busy, so each macro gets %.3f mW more"
+          % (busy, arguments.busy, added))
+    if arguments.config:
+        if added <= 0:
+            print("sram_power: FAIL: sign-off's share is not below the count figure, nothing to add")
+            return 1
+        write_config(arguments.config, arguments.include, cell, added, arguments.log, arguments.busy)
+        print("sram_power: %s written" % arguments.config)
     return 0
 
 
