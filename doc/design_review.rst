@@ -523,9 +523,10 @@ the trial and before the release run. Results are those of run release-1.2.
      - The IR drop of the grade rests on sign-off's power, which undercounts the SRAMs
        by 17 mW on the workload and 21 mW in the memory test, and VSS was not given.
      - lesser
-     - VSS given. A drop with the SRAMs' current from the counts was not run and is
-       listed as open.
-     - not covered
+     - VSS given, and the drop worked out again with every macro topped up to a busy
+       macro's power from the counts.
+     - ``make sram-power``, run signoff-04: VDD 0.132% and 0.149%, VSS 0.069% and
+       0.096%, as before
    * - 67
      - The test program's wait of 176 us for ``BUSY`` would fail a good test below
        117.1 MHz, and the grade may run slower than 141 MHz.

@@ -701,8 +701,9 @@ a read or write is. From the bench's access counts and the Liberty's 68.9 pJ a r
 and 42.0 mW during the memory test (4 a cycle), against 7.7 mW and 20.6 mW in sign-off's
 figures. Budget with the count figures: about 70 mW for the block on the workload and
 about 62 mW during the memory test, at the typical corner. The static IR drop (section Power),
-0.13% and 0.15% of VDD in the two runs, rests on sign-off's analysis and was not
-recomputed with the larger SRAM current.
+0.13% and 0.15% of VDD in the two runs, comes out the same with the counted SRAM current,
+and with all eight macros as busy as the memory test's four, because the worst drop lies
+at standard cells away from the macros (run record signoff-04).
 
 The views of the grade are in ``build/handoff/cac_final_mbist_141/``, with the same
 files as those of the other revisions (section Views).

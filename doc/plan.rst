@@ -1006,9 +1006,13 @@ window and the Liberty's energy of an access at the typical corner, 68.9 pJ a re
 The block's power is budgeted with the count figure in place of sign-off's SRAM share,
 about 70 mW on the workload and about 62 mW on the memory test (integration notes,
 section Speed grade 141 MHz). Static IR drop stays far within 3% per rail in both runs
-(VDD 0.13% and 0.15%, VSS 0.07% and 0.10%). It rests on the same analysis and so undercounts the macros'
-current, by about 17 mW on the workload and 21 mW in the memory test. A drop recomputed
-with that current was not run, and the integration notes say so.
+(VDD 0.13% and 0.15%, VSS 0.07% and 0.10%). Sign-off's drop rests on the same analysis,
+so ``make sram-power`` works it out again with every macro topped up to a busy macro's
+power from the counts: 3.09 mW each on the workload, where the eight share the accesses,
+and 10.50 mW each in the memory test, as if all eight were busy rather than four, which
+bounds the drop of either group. The worst drop stays at the same cells and the same
+figures on both rails, since it lies in the pixel band away from the macros' grids, and
+the worst drop at a macro pin rises from 0.71 to 0.73 mV (run record signoff-04).
 
 Floorplan of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

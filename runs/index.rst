@@ -243,3 +243,14 @@ from run release-1.2.
      - 607,982 (final 636,386, base_mbist 639,162, final_mbist 666,856,
        final_mbist_141 676,575)
      - :doc:`release-1.2`
+   * - signoff-04
+     - ad33030
+     - speed grade's power and IR with the SRAMs topped up to their access counts, on
+       run release-1.2's layout; worst drop unchanged, VDD 0.149% in the memory test
+     -
+     -
+     -
+     -
+     -
+     - 676,575
+     - :doc:`signoff-04-sram-ir`
