@@ -254,3 +254,14 @@ from run release-1.2.
      -
      - 676,575
      - :doc:`signoff-04-sram-ir`
+   * - signoff-05
+     - 52677e3
+     - speed grade's whole sign-off and release bars with its missed placed bar in
+       ``signoff/pending``, on run release-1.2's layout; SIGNOFF PASS both times
+     - +0.216
+     - 0.00
+     - +0.069
+     -
+     - 0
+     - 676,575
+     - :doc:`signoff-05-pending`
