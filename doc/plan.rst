@@ -786,10 +786,10 @@ at edge 4. ``need`` reaches ``clk_reg`` within the crossing bound D, is sampled 
 first ``clk_reg`` edge after that and passes the second synchronizer flop one ``clk_reg``
 period R later, and the offer rises one period after that, at most D + 3R after edge 4.
 The offer reaches ``clk_pix`` within D, so the first synchronizer flop takes it at edge
-F, at most 4 + floor((2D + 3R)/P) + 1 with P the ``clk_pix`` period, the second at F + 1 and ``offer_seen`` at F + 2.
-The set is captured in the next cycle, and a start of frame sampled at edge F + 3 is the
-first that finds it held. The first honoured start of frame is therefore sampled by edge
-8 + floor((2D + 3R)/P) at the latest:
+F, at most 4 + floor((2D + 3R)/P) + 1 with P the ``clk_pix`` period, the second flop at
+F + 1 and ``offer_seen`` at F + 2. The set is captured in the next cycle, and a start of
+frame sampled at edge F + 3 is the first that finds it held. The first honoured start of
+frame is therefore sampled by edge 8 + floor((2D + 3R)/P) at the latest:
 
 .. list-table::
    :header-rows: 1
@@ -813,11 +813,10 @@ first that finds it held. The first honoured start of frame is therefore sampled
 
 Both bounds lie well inside the interface's 24 cycles. The bench's starts come earlier,
 because the routed crossing delays are far below D and most clock phases wait less than
-a whole period at each synchronizer. The runs ``test=resets`` put a
-start of frame in each of the first 20 cycles after the release and at cycles 23 and 24,
-where it must be honoured, at random phases of the two clocks. They accept either
-outcome before cycle 24, so the bound itself is derived here and not asserted by the
-bench.
+a whole period at each synchronizer. The runs ``test=resets`` put a start of frame in
+each of the first 20 cycles after the release and at cycles 23 and 24, where it must be
+honoured, at random phases of the two clocks. They accept either outcome before cycle
+24, so the bound itself is derived here and not asserted by the bench.
 
 The port budgets stay in nanoseconds: 3.4 ns outside the block at the pixel input and
 output, and 10 ns each way at the register port. The abutting demosaic and colour
