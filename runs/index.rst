@@ -265,3 +265,14 @@ from run release-1.2.
      - 0
      - 676,575
      - :doc:`signoff-05-pending`
+   * - signoff-06
+     - 0e3de8d
+     - speed grade alone from a clean clone: layout, sign-off, own checks, memory test
+       power, IR with the SRAMs' counted current; SIGNOFF PASS, DEF as in release-1.2
+     - +0.216
+     - 0.00
+     - +0.069
+     - 0 before detailed routing
+     - 0
+     - 676,575
+     - :doc:`signoff-06-grade-clean`
