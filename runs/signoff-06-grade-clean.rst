@@ -14,7 +14,7 @@ and so did the base's, which the frozen check reads (afc6ff18..., as in
 
     SIGNOFF PASS cac_final_mbist_141: 31 passed; not applicable: rebuilt, levels, faults
     own-checks: 7 checks passed
-    own-checks-bad: sram-lead-short fails as it must
+    own-checks-bad: sram-lead-short fails as it must: SRAM lead: FAIL u_line_buffer.g_store[0].u_store.g_macro[1].u_sram.u_macro: ...
 
 .. list-table::
    :header-rows: 1
