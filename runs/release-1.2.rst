@@ -132,14 +132,16 @@ CI
 
 ``.ci/run`` on a clean clone of commit 5d72bf5 with an empty HOME passed in 1,169 s,
 beside a whole sign-off run of the grade, and on one of ae66455, whose changes after
-347dfb1 are documents, records and a report of the flow, in 1,091 s alone. It runs the function checks, synthesis,
-placement, the early sign-off run, the floorplan check, the placed netlist's equivalence
+347dfb1 are documents, records and a report of the flow, in 1,091 s alone. It runs the
+function checks, synthesis, placement, the early sign-off run, the floorplan check, the placed netlist's equivalence
 and the own checks of both test revisions and the grade side by side. The code that CI
 builds is the same in 347dfb1.
 
 Not run or not checked
 ----------------------
 
-* The placed bar of the plan, missed at -3.223 ns before repair (run record place-05).
-* The grade's IR drop with the SRAM current from the access counts.
+* The placed bar of the plan, missed at -3.223 ns before repair (run record place-05),
+  listed in ``signoff/pending`` since 52677e3.
+* The grade's IR drop with the SRAM current from the access counts. It ran later on
+  this run's build (run record signoff-04).
 * The kit's density deck, as for every revision.
