@@ -31,7 +31,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) CAC_SDC_FILE=$(SDC) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts global_route route finish eco final timing congestion repair stages stages-cts stages-final sram-lead clean
+.PHONY: floorplan place cts global_route route finish eco final timing congestion repair stages stages-cts stages-final sram-lead clean step-report
 .DELETE_ON_ERROR:
 
 # Synthesis results
@@ -162,3 +162,20 @@ congestion: place
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(OUT)
+
+# Setup, recovery, hold and removal of every saved step in both sign-off
+# modes, with the wires that each step has, into one report
+STEP_REPORT ?= $(OUT)/steps.txt
+STEPS ?= 3_3_place_gp:placement 3_4_place_resized:placement 3_place:placement 4_cts:placement \
+	5_1_grt:global 6_final:6_final 7_eco:7_eco
+MODE_SDCS = func:$(ROOT)/constraints/func$(MODE_SDC_SUFFIX).sdc shift:$(ROOT)/constraints/shift$(MODE_SDC_SUFFIX).sdc
+
+step-report:
+	mkdir -p $(dir $(STEP_REPORT))
+	rm -f $(STEP_REPORT)
+	for step in $(STEPS); do for mode in $(MODE_SDCS); do \
+	    if ! test -f $(RESULTS)/$${step%%:*}.odb; then echo "$${step%%:*} not built" >> $(STEP_REPORT); continue; fi; \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/step_report.tcl RUN_LOG_NAME_STEM=8_step_$${step%%:*}_$${mode%%:*} \
+	        STEP_ODB=$${step%%:*}.odb STEP_WIRES=$${step##*:} STEP_MODE=$${mode%%:*} STEP_SDC=$${mode#*:} \
+	        STEP_REPORT=$(abspath $(STEP_REPORT)) || exit 1; \
+	done; done
