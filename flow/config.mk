@@ -103,6 +103,19 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export USE_FILL = 0
 export CAC_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 
+# Speed grade
+# Settings of the 141 MHz grade alone, so that the released revisions lay
+# out as they were released. The grade skips the repair after global
+# routing. With the pixel band's rows 91% full, that repair's setup moves
+# pushed about 100 cells from the band's edge rows across an SRAM row into
+# a channel, whose nets then ran round the SRAMs; the tree's repair and
+# the ECO on extracted wires close the grade without it. The ECO keeps
+# the reset release nets out of its repair (eco.tcl).
+ifeq ($(FLOW_VARIANT),final_mbist_141)
+export SKIP_INCREMENTAL_REPAIR = 1
+export CAC_ECO_KEEP_RESET_TREES = 1
+endif
+
 # Stage inputs
 # The flow knows only some of its hook scripts as inputs, so the rest are
 # listed here to have a changed hook redo its stage and the ones after it.

@@ -131,6 +131,42 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO: $bare_inputs bare inputs buffered"
 
+# Reset release trees
+# In the speed grade the repair leaves the nets from each reset's source to
+# the clear pins alone. Its buffering against crosstalk strung 119 of them
+# into chains and cost 3.2 ns of recovery, which the tree built before
+# routing meets.
+if {[info exists ::env(CAC_ECO_KEEP_RESET_TREES)]} {
+    set reset_nets {}
+    foreach iterm [$block getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B} && [$iterm getNet] ne "NULL"} {
+            dict set reset_nets [[$iterm getNet] getName] 1
+        }
+    }
+    set queue [dict keys $reset_nets]
+    while {[llength $queue]} {
+        set net [$block findNet [lindex $queue 0]]
+        set queue [lrange $queue 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv|mux2)_} [[$driver_inst getMaster] getName]]} {
+            continue
+        }
+        foreach input [$driver_inst getITerms] {
+            set input_net [$input getNet]
+            if {[$input isInputSignal] && $input_net ne "NULL" && ![dict exists $reset_nets [$input_net getName]]} {
+                dict set reset_nets [$input_net getName] 1
+                lappend queue [$input_net getName]
+            }
+        }
+    }
+    set_dont_touch [get_nets [dict keys $reset_nets]]
+    puts "ECO: [dict size $reset_nets] reset release nets kept"
+}
+
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
