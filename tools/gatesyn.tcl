@@ -90,6 +90,13 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
+# Tie cells that the RTL places stay too, also one whose output is left open.
+set tie_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+puts "gatesyn.tcl: [llength $tie_cells] tie cell instances kept"
+if {[llength $tie_cells]} {
+    set_dont_touch $tie_cells
+}
+
 # The flow's constraints; they source /opt/signoff/sdc.tcl for the port budgets.
 # An empty -sdc builds for area alone (for a trial of one module as the top).
 if {[dict get $options -sdc] ne ""} {
