@@ -1,8 +1,8 @@
 Speed grade final_mbist_141 of cac: final_mbist at 141 MHz. Written by make eco-patch-grade.
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 18:50:17.486988324 +0000
-+++ b/design.json	2026-12-26 18:50:17.498683479 +0000
-@@ -1,29 +1,29 @@
+--- a/design.json	2026-12-27 05:32:14.267379275 +0000
++++ b/design.json	2026-12-27 05:32:14.283691913 +0000
+@@ -1,29 +1,30 @@
  {
    "top": "cac",
    "files": [
@@ -26,6 +26,7 @@ diff -ruN a/design.json b/design.json
 +    "build/final_mbist_141/rtl/cac_sync.sv",
 +    "build/final_mbist_141/rtl/cac_reset_sync.sv",
 +    "build/final_mbist_141/rtl/cac_sram.sv",
++    "build/final_mbist_141/rtl/cac_revision_bit.sv",
 +    "build/final_mbist_141/rtl/cac_regs.sv",
 +    "build/final_mbist_141/rtl/cac_cfg_sync.sv",
 +    "build/final_mbist_141/rtl/cac_frame_ctrl.sv",
@@ -50,7 +51,7 @@ diff -ruN a/design.json b/design.json
      },
      {
        "port": "clk_reg",
-@@ -46,8 +46,8 @@
+@@ -46,8 +47,8 @@
    "bench": {
      "top": "cac_tb",
      "files": [
@@ -61,7 +62,7 @@ diff -ruN a/design.json b/design.json
      ],
      "inc": [],
      "data": [],
-@@ -76,7 +76,7 @@
+@@ -76,7 +77,7 @@
    "flow": {
      "config": "flow/config.mk",
      "sdc": [
@@ -70,21 +71,425 @@ diff -ruN a/design.json b/design.json
      ]
    },
    "goal": {
+diff -ruN a/rtl/cac.sv b/rtl/cac.sv
+--- a/rtl/cac.sv	2026-12-27 05:32:14.266448500 +0000
++++ b/rtl/cac.sv	2026-12-27 05:32:14.275616501 +0000
+@@ -249,8 +249,8 @@
+     logic [29:0] slot_data;
+     logic        slot_first;
+     logic        slot_odd;
+-    logic [1:0]  slot_entry;
+     logic [2:0]  slot_row;
++    logic        slot_row_clear;
+     logic        slot_line_end;
+     logic        slot_read;
+     logic        slot_write;
+@@ -285,8 +285,8 @@
+         .slot_data(slot_data),
+         .slot_first(slot_first),
+         .slot_odd(slot_odd),
+-        .slot_entry(slot_entry),
+         .slot_row(slot_row),
++        .slot_row_clear(slot_row_clear),
+         .slot_line_end(slot_line_end),
+         .slot_read(slot_read),
+         .slot_write(slot_write),
+@@ -299,7 +299,9 @@
+     );
+ 
+     // Line stores
+-    logic [149:0] column_pixels;
++    logic [29:0]  input_pixel;
++    logic [119:0] store_pixels;
++    logic [15:0]  age_stores;
+ 
+     cac_line_buffer u_line_buffer (
+         .clk(clk_pix),
+@@ -309,13 +311,15 @@
+         .slot_virtual(slot_virtual),
+         .slot_data(slot_data),
+         .slot_odd(slot_odd),
+-        .slot_entry(slot_entry),
+         .slot_line_end(slot_line_end),
++        .slot_row_clear(slot_row_clear),
+         .slot_read(slot_read),
+         .slot_write(slot_write),
+         .slot_pair(slot_pair),
+         .slot_read_entry(slot_read_entry),
+-        .column_pixels(column_pixels),
++        .input_pixel(input_pixel),
++        .store_pixels(store_pixels),
++        .age_stores(age_stores),
+         .test_active(test_active),
+         .test_first(test_first),
+         .test_group(test_group),
+@@ -344,11 +348,15 @@
+         .slot_repeat(slot_repeat),
+         .slot_first(slot_first),
+         .slot_row(slot_row),
++        .slot_line_end(slot_line_end),
++        .slot_row_clear(slot_row_clear),
+         .slot_out_valid(slot_out_valid),
+         .slot_out_sof(slot_out_sof),
+         .slot_out_eol(slot_out_eol),
+         .slot_out_first(slot_out_first),
+-        .column_pixels(column_pixels),
++        .input_pixel(input_pixel),
++        .store_pixels(store_pixels),
++        .age_stores(age_stores),
+         .window_valid(window_valid),
+         .window_sof(window_sof),
+         .window_eol(window_eol),
+diff -ruN a/rtl/cac_frame_ctrl.sv b/rtl/cac_frame_ctrl.sv
+--- a/rtl/cac_frame_ctrl.sv	2026-12-27 05:32:14.265033356 +0000
++++ b/rtl/cac_frame_ctrl.sv	2026-12-27 05:32:14.275295879 +0000
+@@ -32,8 +32,8 @@
+     output logic [29:0] slot_data,
+     output logic        slot_first,
+     output logic        slot_odd,
+-    output logic [1:0]  slot_entry,
+     output logic [2:0]  slot_row,
++    output logic        slot_row_clear,
+     output logic        slot_line_end,
+     output logic        slot_read,
+     output logic        slot_write,
+@@ -340,6 +340,8 @@
+     end
+ 
+     // Stage 1 slot
++    // slot_virtual is decoded from the state alone, so that it leaves a register. The
++    // line buffer uses it only with slot_pixel, and every pixel in this state is virtual.
+     logic prefetching;
+     logic [9:0] pair;
+ 
+@@ -347,13 +349,13 @@
+     assign pair = column[10:1];
+ 
+     assign slot_pixel = line_pixel;
+-    assign slot_virtual = virtual_pixel;
++    assign slot_virtual = state == VIRTUAL_LINES;
+     assign slot_repeat = tail != 2'd0;
+     assign slot_data = in_data;
+     assign slot_first = first_column && tail == 2'd0;
+     assign slot_odd = column[0];
+-    assign slot_entry = pair_entry;
+     assign slot_row = row_index;
++    assign slot_row_clear = abandon || frame_done;
+     assign slot_line_end = line_end;
+ 
+     assign slot_read = prefetching || (line_pixel && !column[0] && read_ahead);
+diff -ruN a/rtl/cac_line_buffer.sv b/rtl/cac_line_buffer.sv
+--- a/rtl/cac_line_buffer.sv	2026-12-27 05:32:14.265308271 +0000
++++ b/rtl/cac_line_buffer.sv	2026-12-27 05:32:14.274220353 +0000
+@@ -2,7 +2,8 @@
+ // stores. The store with the oldest line is read for the window and then overwritten,
+ // pair by pair, with the line now entering, after which it holds the newest line. Every
+ // read comes back four edges after its slot into a buffer of three pairs per store,
+-// from which the pixels of the stage 1 column are taken, ordered by age.
++// from which each store's pixel of the stage 1 column is taken; the window orders them
++// by age with the age selects kept here.
+ module cac_line_buffer (
+     input  logic         clk,
+     input  logic         rst_n,
+@@ -12,14 +13,16 @@
+     input  logic         slot_virtual,
+     input  logic [29:0]  slot_data,
+     input  logic         slot_odd,
+-    input  logic [1:0]   slot_entry,
+     input  logic         slot_line_end,
++    input  logic         slot_row_clear,
+     input  logic         slot_read,
+     input  logic         slot_write,
+     input  logic [9:0]   slot_pair,
+     input  logic [1:0]   slot_read_entry,
+ 
+-    output logic [149:0] column_pixels,
++    output logic [29:0]  input_pixel,
++    output logic [119:0] store_pixels,
++    output logic [15:0]  age_stores,
+ 
+     input  logic         test_active,
+     input  logic         test_first,
+@@ -36,19 +39,35 @@
+     logic [59:0] buffer [4][3];
+     logic [29:0] store_pixel [4];
+ 
++    // Each store keeps its own copy of the frame control's pair entry and pixel parity,
++    // one-hot at bit 2 * entry + odd, so that its select stays beside its buffer instead
++    // of crossing the bank. It steps with every pixel and returns to 0 where they do.
+     for (genvar s = 0; s < 4; s++) begin : g_pick
+-        logic [59:0] word;
++        logic [5:0] position;
+ 
+-        assign word = slot_entry == 2'd2 ? buffer[s][2] : slot_entry == 2'd1 ? buffer[s][1] : buffer[s][0];
+-        assign store_pixel[s] = slot_odd ? word[59:30] : word[29:0];
++        always_ff @(posedge clk or negedge rst_n) begin
++            if (!rst_n) begin
++                position <= 6'b000001;
++            end else if (slot_line_end || slot_row_clear) begin
++                position <= 6'b000001;
++            end else if (slot_pixel) begin
++                position <= {position[4:0], position[5]};
++            end
++        end
++
++        assign store_pixel[s] = ({30{position[0]}} & buffer[s][0][29:0])
++                              | ({30{position[1]}} & buffer[s][0][59:30])
++                              | ({30{position[2]}} & buffer[s][1][29:0])
++                              | ({30{position[3]}} & buffer[s][1][59:30])
++                              | ({30{position[4]}} & buffer[s][2][29:0])
++                              | ({30{position[5]}} & buffer[s][2][59:30]);
++        assign store_pixels[30*s +: 30] = store_pixel[s];
+     end
+ 
+-    // Pixels by age. Select a is one-hot on the store whose line is a + 1 lines older
+-    // than the input row, and rotates at every line end; select 3 marks the oldest
+-    // store, the one that is written. Being one-hot, each select flop drives a single
+-    // pixel mux.
+-    logic [3:0]  age_store [4];
+-    logic [29:0] age_pixel [4];
++    // Age selects. Select a is one-hot on the store whose line is a + 1 lines older
++    // than the input row, and rotates at every line end; select 0 marks the newest
++    // store and select 3 the oldest, the one that is written.
++    logic [3:0] age_store [4];
+ 
+     for (genvar a = 0; a < 4; a++) begin : g_age
+         logic [3:0] store;
+@@ -62,22 +81,17 @@
+         end
+ 
+         assign age_store[a] = store;
+-        assign age_pixel[a] = ({30{store[0]}} & store_pixel[0])
+-                            | ({30{store[1]}} & store_pixel[1])
+-                            | ({30{store[2]}} & store_pixel[2])
+-                            | ({30{store[3]}} & store_pixel[3]);
++        assign age_stores[4*a +: 4] = store;
+     end
+ 
+     // A virtual line repeats the newest line
+-    logic [29:0] input_pixel;
+-
+-    assign input_pixel = slot_virtual ? age_pixel[0] : slot_data;
++    logic [29:0] newest_pixel;
+ 
+-    assign column_pixels[29:0] = input_pixel;
+-    assign column_pixels[59:30] = age_pixel[0];
+-    assign column_pixels[89:60] = age_pixel[1];
+-    assign column_pixels[119:90] = age_pixel[2];
+-    assign column_pixels[149:120] = age_pixel[3];
++    assign newest_pixel = ({30{age_store[0][0]}} & store_pixel[0])
++                        | ({30{age_store[0][1]}} & store_pixel[1])
++                        | ({30{age_store[0][2]}} & store_pixel[2])
++                        | ({30{age_store[0][3]}} & store_pixel[3]);
++    assign input_pixel = slot_virtual ? newest_pixel : slot_data;
+ 
+     // Even pixel of the pair being filled
+     logic [29:0] even_pixel;
+@@ -98,16 +112,22 @@
+         end
+     end
+ 
+-    // The last pair of an odd line is written from its even pixel alone
+-    logic [59:0] write_word;
+-
+-    assign write_word = {input_pixel, slot_odd ? even_pixel : input_pixel};
+-
+     // Line stores
+     logic [59:0] low_data [4];
+     logic [59:0] high_data [4];
+ 
+     for (genvar s = 0; s < 4; s++) begin : g_store
++        logic [29:0] store_input;
++        logic [59:0] write_word;
++
++        // Only the oldest store is written, and the newest is always the one before it
++        // in the rotation. A virtual line's pixel is therefore taken from that store's
++        // read buffer, which keeps the age select out of the write data.
++        assign store_input = slot_virtual ? store_pixel[(s + 3) % 4] : slot_data;
++
++        // The last pair of an odd line is written from its even pixel alone
++        assign write_word = {store_input, slot_odd ? even_pixel : store_input};
++
+         cac_line_store u_store (
+             .clk(clk),
+             .rst_n(rst_n),
 diff -ruN a/rtl/cac_regs.sv b/rtl/cac_regs.sv
---- a/rtl/cac_regs.sv	2026-12-26 18:50:17.485943956 +0000
-+++ b/rtl/cac_regs.sv	2026-12-26 18:50:17.493281615 +0000
-@@ -63,7 +63,7 @@
+--- a/rtl/cac_regs.sv	2026-12-27 05:32:14.266528039 +0000
++++ b/rtl/cac_regs.sv	2026-12-27 05:32:14.274439384 +0000
+@@ -63,9 +63,41 @@
      localparam logic [7:0] ADDR_MBIST_STATUS = 8'h38;
      localparam logic [7:0] ADDR_MBIST_FAIL = 8'h3C;
  
 -    localparam logic [3:0] REVISION = 4'd4;
 +    localparam logic [3:0] REVISION = 4'd5;
      localparam logic [3:0] WIDTH_CODE = 4'(WINDOW_WIDTH);
-     localparam logic [31:0] ID_VALUE = {24'h434143, REVISION, WIDTH_CODE};
+-    localparam logic [31:0] ID_VALUE = {24'h434143, REVISION, WIDTH_CODE};
++
++    // revision field
++    // Each bit comes from its own pair of tie cells, so that a metal change
++    // can set another revision. Keep the instance names, which the layout
++    // uses to find the cells.
++    logic [3:0]  revision;
++    logic [31:0] id_value;
++
++    cac_revision_bit #(
++        .VALUE(REVISION[0])
++    ) u_revision_bit_4 (
++        .value(revision[0])
++    );
++
++    cac_revision_bit #(
++        .VALUE(REVISION[1])
++    ) u_revision_bit_5 (
++        .value(revision[1])
++    );
++
++    cac_revision_bit #(
++        .VALUE(REVISION[2])
++    ) u_revision_bit_6 (
++        .value(revision[2])
++    );
++
++    cac_revision_bit #(
++        .VALUE(REVISION[3])
++    ) u_revision_bit_7 (
++        .value(revision[3])
++    );
++
++    assign id_value = {24'h434143, revision, WIDTH_CODE};
  
+     // port registers
+     logic        req_q;
+@@ -195,7 +227,7 @@
+     always_comb begin
+         read_value = '0;
+         case (addr_q)
+-            ADDR_ID: read_value = ID_VALUE;
++            ADDR_ID: read_value = id_value;
+             ADDR_CONTROL: read_value[1:0] = {set_bypass, set_enable};
+             ADDR_STATUS: begin
+                 read_value[7:0] = frame_count;
+diff -ruN a/rtl/cac_revision_bit.sv b/rtl/cac_revision_bit.sv
+--- a/rtl/cac_revision_bit.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/cac_revision_bit.sv	2026-12-27 05:32:14.275688546 +0000
+@@ -0,0 +1,27 @@
++// One revision bit from a tie-high and a tie-low cell, with one of the two wired out
++module cac_revision_bit #(
++    parameter bit VALUE = 1'b0
++) (
++    output logic value
++);
++
++    logic high;
++    logic low;
++
++    // Both cells are placed for every bit, and the other output is left open.
++    // A metal change then sets either value by moving the one connection.
++    sg13g2_tiehi u_high (
++        .L_HI(high)
++    );
++
++    sg13g2_tielo u_low (
++        .L_LO(low)
++    );
++
++    if (VALUE) begin : g_high
++        assign value = high;
++    end else begin : g_low
++        assign value = low;
++    end
++
++endmodule
+diff -ruN a/rtl/cac_window.sv b/rtl/cac_window.sv
+--- a/rtl/cac_window.sv	2026-12-27 05:32:14.266263843 +0000
++++ b/rtl/cac_window.sv	2026-12-27 05:32:14.275543584 +0000
+@@ -14,11 +14,15 @@
+     input  logic                            slot_repeat,
+     input  logic                            slot_first,
+     input  logic [2:0]                      slot_row,
++    input  logic                            slot_line_end,
++    input  logic                            slot_row_clear,
+     input  logic                            slot_out_valid,
+     input  logic                            slot_out_sof,
+     input  logic                            slot_out_eol,
+     input  logic                            slot_out_first,
+-    input  logic [149:0]                    column_pixels,
++    input  logic [29:0]                     input_pixel,
++    input  logic [119:0]                    store_pixels,
++    input  logic [15:0]                     age_stores,
+ 
+     output logic                            window_valid,
+     output logic                            window_sof,
+@@ -54,24 +58,53 @@
+         .gated_clk(window_clk)
+     );
+ 
+-    logic [29:0] held [5][WINDOW_WIDTH];
++    // Row sources
++    // Rows 0 to 3 each hold a one-hot choice of the entering pixel, bit 0 the input and
++    // bit 1 + s store s. It is loaded from the next row and age selects at a line end and
++    // cleared with the row, so that stage 2 needs a single select.
++    logic [2:0] next_row;
++    logic [3:0] next_age_store [4];
+ 
+-    for (genvar r = 0; r < 5; r++) begin : g_row
+-        logic [2:0]  age;
+-        logic [29:0] entering;
++    assign next_row = slot_row == 3'd4 ? 3'd4 : slot_row + 3'd1;
++
++    for (genvar a = 0; a < 4; a++) begin : g_next_age
++        assign next_age_store[a] = {age_stores[4*a +: 3], age_stores[4*a + 3]};
++    end
++
++    logic [4:0] source [5];
++
++    assign source[4] = 5'b00001;
++
++    for (genvar r = 0; r < 4; r++) begin : g_source
++        logic [2:0] next_age;
++        logic [4:0] row_source;
+ 
+         // Top edge replication
+-        if (r == 4) begin : g_input
+-            assign age = 3'd0;
+-        end else begin : g_above
+-            assign age = slot_row < 3'(4 - r) ? slot_row : 3'(4 - r);
++        assign next_age = next_row < 3'(4 - r) ? next_row : 3'(4 - r);
++
++        always_ff @(posedge clk or negedge rst_n) begin
++            if (!rst_n) begin
++                row_source <= 5'b00001;
++            end else if (slot_row_clear) begin
++                row_source <= 5'b00001;
++            end else if (slot_line_end) begin
++                row_source <= {next_age_store[2'(next_age - 3'd1)], 1'b0};
++            end
+         end
+ 
+-        assign entering = age == 3'd4 ? column_pixels[149:120]
+-                        : age == 3'd3 ? column_pixels[119:90]
+-                        : age == 3'd2 ? column_pixels[89:60]
+-                        : age == 3'd1 ? column_pixels[59:30]
+-                        : column_pixels[29:0];
++        assign source[r] = row_source;
++    end
++
++    logic [29:0] held [5][WINDOW_WIDTH];
++
++    for (genvar r = 0; r < 5; r++) begin : g_row
++        logic [29:0] entering;
++
++        assign entering = ({30{source[r][0]}} & input_pixel)
++                        | ({30{source[r][1]}} & store_pixels[29:0])
++                        | ({30{source[r][2]}} & store_pixels[59:30])
++                        | ({30{source[r][3]}} & store_pixels[89:60])
++                        | ({30{source[r][4]}} & store_pixels[119:90]);
+ 
+         for (genvar k = 0; k < WINDOW_WIDTH; k++) begin : g_column
+             logic [29:0] pixel;
 diff -ruN a/tb/cac_sram_model.sv b/tb/cac_sram_model.sv
---- a/tb/cac_sram_model.sv	2026-12-26 18:50:17.486599986 +0000
-+++ b/tb/cac_sram_model.sv	2026-12-26 18:50:17.493822188 +0000
+--- a/tb/cac_sram_model.sv	2026-12-27 05:32:14.266899405 +0000
++++ b/tb/cac_sram_model.sv	2026-12-27 05:32:14.276528661 +0000
 @@ -39,6 +39,8 @@
    bit      any_planted = 0;
    bit      recording = 0;
@@ -104,8 +509,8 @@ diff -ruN a/tb/cac_sram_model.sv b/tb/cac_sram_model.sv
              if (recording) begin
                  access.macro = macro_index;
 diff -ruN a/tb/cac_tb.sv b/tb/cac_tb.sv
---- a/tb/cac_tb.sv	2026-12-26 18:50:17.486804560 +0000
-+++ b/tb/cac_tb.sv	2026-12-26 18:50:17.494025420 +0000
+--- a/tb/cac_tb.sv	2026-12-27 05:32:14.267132522 +0000
++++ b/tb/cac_tb.sv	2026-12-27 05:32:14.276613701 +0000
 @@ -371,7 +371,7 @@
    localparam int WINDOW_WIDTH = 3;
    localparam int HALF = (WINDOW_WIDTH - 1) / 2;
