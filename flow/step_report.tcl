@@ -65,41 +65,82 @@ foreach {check corner delay want} {setup slow max data recovery slow max async h
     puts $report [format "%-22s %-6s %-9s %s" $step $mode $check $text]
 }
 
-# Band leavers
+# Band leavers and room
 # Registers of the window, the sharpness lanes and the low-pass filters
-# that stand outside the pixel band, by side. Gates lose their module's
-# name in synthesis, so only registers are counted.
+# that stand outside the pixel band, by side, and the share of row area in
+# use in each standard-cell area. Gates lose their module's name in
+# synthesis, so only registers are counted.
 if {$mode eq "func"} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set tops {}
+    set xs {}
+    set ys {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend tops [$box yMax]
-            lappend bottoms [$box yMin]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
         }
     }
-    set rows [lsort -unique -integer $bottoms]
-    set band_y1 [lindex [lsort -unique -integer $tops] 1]
-    set band_y2 [lindex $rows 2]
+    set xs [lsort -unique -integer $xs]
+    set ys [lsort -unique -integer $ys]
+    set band_y1 [lindex $ys 3]
+    set band_y2 [lindex $ys 4]
+
     set inside 0
-    set outside [dict create]
+    set north 0
+    set south 0
     foreach inst [$block getInsts] {
         if {![regexp {^u_(window|sharpness)\.|^u_transfer\.g_lowpass\[} [string map {\\ ""} [$inst getName]]]} {
             continue
         }
         set y [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
-        if {$y >= $band_y1 && $y <= $band_y2} {
-            incr inside
+        if {$y > $band_y2} {
+            incr north
+        } elseif {$y < $band_y1} {
+            incr south
         } else {
-            set where [expr {$y > $band_y2 ? "north" : "south"}]
-            dict incr outside $where
+            incr inside
         }
     }
     puts $report [format "%-22s band   registers in %d, north %d, south %d (band %.2f to %.2f um)" $step $inside \
-        [expr {[dict exists $outside north] ? [dict get $outside north] : 0}] \
-        [expr {[dict exists $outside south] ? [dict get $outside south] : 0}] \
-        [expr {double($band_y1) / $dbu}] [expr {double($band_y2) / $dbu}]]
+        $north $south [expr {double($band_y1) / $dbu}] [expr {double($band_y2) / $dbu}]]
+
+    set core [$block getCoreArea]
+    set areas [list \
+        corridor [list [$core xMin] [lindex $xs 0] [$core yMin] [$core yMax]] \
+        gap [list [lindex $xs 1] [lindex $xs 2] [$core yMin] [$core yMax]] \
+        east [list [lindex $xs 3] [$core xMax] [$core yMin] [$core yMax]] \
+        south [list [lindex $xs 0] [lindex $xs 3] [lindex $ys 1] [lindex $ys 2]] \
+        band [list [lindex $xs 0] [lindex $xs 3] $band_y1 $band_y2] \
+        north [list [lindex $xs 0] [lindex $xs 3] [lindex $ys 5] [lindex $ys 6]]]
+    set line ""
+    foreach {name box} $areas {
+        lassign $box x1 x2 y1 y2
+        set rows 0.0
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            set width [expr {min($x2, [$row_box xMax]) - max($x1, [$row_box xMin])}]
+            set height [expr {min($y2, [$row_box yMax]) - max($y1, [$row_box yMin])}]
+            if {$width > 0 && $height > 0} {
+                set rows [expr {$rows + double($width) * $height}]
+            }
+        }
+        set cells 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getType] ne "CORE" || [string match sg13g2_fill* [$master getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
+        append line [format " %s %.1f%%" $name [expr {$rows > 0 ? 100.0 * $cells / $rows : 0.0}]]
+    }
+    puts $report [format "%-22s rows  %s" $step $line]
 }
 close $report

@@ -276,3 +276,25 @@ from run release-1.2.
      - 0
      - 676,575
      - :doc:`signoff-06-grade-clean`
+   * - place-06 r0
+     - ebcd0ac + place-05's patch
+     - place-05's netlist through detailed routing and the ECO with the released flow;
+       step report after every step
+     - -1.544
+     - -602.08
+     - +0.063
+     - 27 tracks before repair
+     - 0
+     - 698,332
+     - :doc:`place-06-grade-causes`
+   * - place-06 r2
+     - b595ee0 + place-05's patch
+     - the same netlist without the repair after global routing, reset release nets kept
+       out of the ECO; sign-off's slack check +0.384 ns, hold +0.062 ns
+     - +0.299
+     - 0.00
+     - +0.065
+     - 27 tracks
+     - 0
+     - 682,490
+     - :doc:`place-06-grade-causes`
