@@ -25,7 +25,7 @@ UTILIZATION_base_mbist := 53
 UTILIZATION_final_mbist := 57
 UTILIZATION_final_mbist_141 := 57
 
-.PHONY: ci bench place layout handoff signoff early check-floorplan equivalence-placed ci-own-checks clean
+.PHONY: ci bench place layout handoff signoff early check-floorplan spare-map equivalence-placed ci-own-checks clean
 .PHONY: final-source eco-patch ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
 .PHONY: handoff-revision documents handoff-antenna-base handoff-antenna-final handoff-antenna-bad
 .PHONY: handoff-antenna-base_mbist handoff-antenna-final_mbist handoff-antenna-final_mbist_141
@@ -117,11 +117,20 @@ layout: synth
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/$(BUILD_NAME)_early -j $(THREADS)
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, and in the speed grade
+# every logic cell's distance to the spare clusters
 check-floorplan: place
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
-	    --utilization $(UTILIZATION_$(REVISION))
+	    --utilization $(UTILIZATION_$(REVISION)) $(if $(SPARE_REVISION),--spares)
+
+# Map and picture of the speed grade's spare cells for the hand-off, from its
+# routed layout
+spare-map:
+	$(call need,$(LAYOUT_DIR)/final.def)
+	python3 scripts/spare_map.py --def $(LAYOUT_DIR)/final.def --out $(LAYOUT_DIR)/spare_map.rst
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(LAYOUT_DIR)/final.def IMAGE_FILE=$(LAYOUT_DIR)/spares.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/spare_image.tcl
 
 # Equivalence of the placed netlist with the RTL
 equivalence-placed: place

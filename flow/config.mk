@@ -128,3 +128,19 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/scan_ena
   $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/clock_report.tcl \
   $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/buffer_loads.tcl $(wildcard $(ROOT_DIR)/constraints/*.sdc)
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/macro_antennas.tcl
+
+# Speed grade's spare and revision cells
+# Spare clusters are placed and fixed ahead of global placement (place_regions.tcl),
+# with every standard cell within CAC_SPARE_RADIUS um of one. Their clock
+# buffer is the master that the clock tree builder uses most in the grade. The
+# revision bit cells, found by the instance pattern, are kept through the
+# floorplan step (floorplan.tcl) and fixed in pairs after global placement
+# (global_place_post.tcl).
+ifeq ($(FLOW_VARIANT),final_mbist_141)
+export CAC_SPARE_CELLS = 1
+export CAC_SPARE_RADIUS = 120
+export CAC_SPARE_CLOCK_BUFFER = sg13g2_buf_4
+export CAC_REVISION_CELLS = u_regs.u_revision_bit_*
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/revision_cells.tcl $(FLOW_DIR)/free_spots.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/revision_cells.tcl $(FLOW_DIR)/free_spots.tcl
+endif

@@ -65,3 +65,9 @@ puts [format "Floorplan: scan cell area %.0f um2, macro area %.0f um2" $cell_are
 puts [format "Floorplan: core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" \
     $core_width $core_height [expr {$core_width / $core_height}] \
     [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+
+# Revision bit cells of the speed grade
+if {[info exists ::env(CAC_REVISION_CELLS)] && $::env(CAC_REVISION_CELLS) ne ""} {
+    source [file join [file dirname [info script]] revision_cells.tcl]
+    keep_revision_cells
+}

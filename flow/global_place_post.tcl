@@ -10,4 +10,10 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Revision bit cells of the speed grade
+if {[info exists ::env(CAC_REVISION_CELLS)] && $::env(CAC_REVISION_CELLS) ne ""} {
+    source [file join [file dirname [info script]] revision_cells.tcl]
+    place_revision_cells
+}
+
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,5 +1,10 @@
 # Placement regions of the pixel band and the line stores, ahead of global placement
 
+# Spare cells come first, so that their area counts in the regions.
+if {[info exists ::env(CAC_SPARE_CELLS)] && $::env(CAC_SPARE_CELLS)} {
+    source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -86,10 +91,38 @@ proc add_region {name members x1 y1 x2 y2} {
         $group addInst $inst
     }
     set area [cell_area $members]
-    puts [format "Placement regions: %s, %.1f %.1f to %.1f %.1f um, %d cells of %.0f um2, %.0f%% of its area" \
+    set spares ""
+    if {[info exists ::env(CAC_SPARE_CELLS)] && $::env(CAC_SPARE_CELLS)} {
+        lassign [spare_area $x1 $y1 $x2 $y2] spare_count spare_area
+        if {$spare_count > 0} {
+            set area [expr {$area + $spare_area}]
+            set spares [format " and %d spare cells of %.0f um2" $spare_count $spare_area]
+        }
+    }
+    puts [format "Placement regions: %s, %.1f %.1f to %.1f %.1f um, %d cells%s of %.0f um2, %.0f%% of its area" \
         $name [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] \
-        [expr {double($y2) / $dbu}] [llength $members] $area \
+        [expr {double($y2) / $dbu}] [llength $members] $spares $area \
         [expr {100.0 * $area * $dbu * $dbu / (double($x2 - $x1) * ($y2 - $y1))}]]
+}
+
+# Fixed spare cells inside a region take its room as its members do.
+proc spare_area {x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set dx [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+        set dy [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            incr count
+            set area [expr {$area + double($dx) * $dy / $dbu / $dbu}]
+        }
+    }
+    return [list $count $area]
 }
 
 # SRAM rows

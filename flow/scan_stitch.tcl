@@ -89,13 +89,18 @@ proc hilbert_index {order x y} {
 }
 
 # Scan flops by clock
+# Spare flops have every input tied and stay off the chains.
 set die [$block getDieArea]
 set scale [expr {1023.0 / max([$die dx], [$die dy])}]
+set skip_spares [expr {[info exists ::env(CAC_SPARE_CELLS)] && $::env(CAC_SPARE_CELLS)}]
 foreach clock [lsort -unique $chain_clocks] {
     set flops($clock) {}
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+        continue
+    }
+    if {$skip_spares && [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [clock_port [$inst findITerm CLK]]

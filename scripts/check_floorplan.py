@@ -2,6 +2,7 @@
 """Check the placed cac layout against its floorplan."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -20,6 +21,8 @@ TOP_SIGNAL_LAYER = "Metal5"
 CHIP_LAYER = "TopMetal2"
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 CHAIN_CLOCKS = ["clk_pix"] * 7 + ["clk_reg"]
+SPARE_RADIUS = 120.0
+LOGIC_SUBCLASSES = (None, "TIEHIGH", "TIELOW")
 SOUTH_PORTS = ["clk_pix", "clk_reg", "rst_pix_n", "rst_reg_n", "test_mode", "scan_en",
                "scan_in*", "scan_out*"]
 
@@ -46,12 +49,15 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] in ("MACRO", "SITE") and len(words) == 2:
-                    macro = {"size": None, "class": "SITE" if words[0] == "SITE" else None, "pins": {}}
+                    macro = {"size": None, "class": "SITE" if words[0] == "SITE" else None, "subclass": None,
+                             "pins": {}}
                     macros[words[1]] = macro
                 elif macro is None:
                     continue
                 elif words[0] == "CLASS" and macro["class"] is None:
                     macro["class"] = words[1]
+                    if len(words) > 2 and words[2] != ";":
+                        macro["subclass"] = words[2]
                 elif words[0] == "SIZE":
                     macro["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
@@ -221,11 +227,12 @@ def matches(name, patterns):
 
 class Checker:
 
-    def __init__(self, design, lef, settings, cell_area):
+    def __init__(self, design, lef, settings, cell_area, spares=False):
         self.design = design
         self.lef = lef
         self.settings = settings
         self.cell_area = cell_area
+        self.spares = spares
         self.failures = []
         self.notes = []
 
@@ -240,6 +247,8 @@ class Checker:
         self.macro_grids()
         self.keepouts()
         self.chains()
+        if self.spares:
+            self.spare_reach()
         return self.failures
 
     def outline(self):
@@ -266,12 +275,15 @@ class Checker:
         if abs(aspect / ASPECT - 1.0) > ASPECT_TOLERANCE:
             self.fail("core aspect %.4f is outside %.1f +/- %.0f%%" % (aspect, ASPECT, 100 * ASPECT_TOLERANCE))
 
-    def sram_box(self, name):
-        x, y = self.srams[name]["location"]
-        width, height = self.lef[SRAM]["size"]
-        if self.srams[name]["orient"] in ("E", "W", "FE", "FW"):
+    def box(self, component):
+        x, y = component["location"]
+        width, height = self.lef[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
             width, height = height, width
         return (x, y, x + width, y + height)
+
+    def sram_box(self, name):
+        return self.box(self.srams[name])
 
     def macros(self):
         if len(self.srams) != 8:
@@ -416,6 +428,52 @@ class Checker:
                 if len(covered) < 4:
                     self.fail("%d soft blockages span the %s beside the SRAM rows, 4 expected" % (len(covered), where))
 
+    # Spare cells
+
+    def spare_reach(self):
+        """Every logic cell's centre within SPARE_RADIUS of a spare cluster's centre."""
+        clusters = defaultdict(list)
+        for name, component in self.design["components"].items():
+            match = re.match(r"(spare_\d+)_", name)
+            if match and component["location"] is not None:
+                clusters[match.group(1)].append(self.box(component))
+        if not clusters:
+            self.fail("no spare clusters (cells named spare_<n>_*) in the layout")
+            return
+        centres = {}
+        for cluster, boxes in clusters.items():
+            centres[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+        spare_area = sum((box[2] - box[0]) * (box[3] - box[1]) for boxes in clusters.values() for box in boxes)
+        self.notes.append("spares: %d clusters, %d cells of %.0f um2, counted apart from the logic cells and "
+                          "the utilization" % (len(clusters), sum(map(len, clusters.values())), spare_area))
+
+        farthest = []
+        for name, component in self.design["components"].items():
+            master = self.lef.get(component["master"])
+            if master is None:
+                self.fail("cell %s is a %s, which no LEF view has" % (name, component["master"]))
+                return
+            if name.startswith("spare_") or component["location"] is None:
+                continue
+            if master["class"] != "CORE" or master["subclass"] not in LOGIC_SUBCLASSES:
+                continue
+            x1, y1, x2, y2 = self.box(component)
+            x, y = (x1 + x2) / 2, (y1 + y2) / 2
+            distance, cluster = min((math.hypot(x - cx, y - cy), cluster) for cluster, (cx, cy) in centres.items())
+            farthest.append((distance, name, cluster))
+        if not farthest:
+            self.fail("no logic cells to measure against the spare clusters")
+            return
+        distance, name, cluster = max(farthest)
+        over = [entry for entry in farthest if entry[0] > SPARE_RADIUS]
+        self.notes.append("spares: %d logic cells measured, the farthest %s at %.1f um from %s (centre %.2f, %.2f um)"
+                          % (len(farthest), name, distance, cluster, *centres[cluster]))
+        if over:
+            self.fail("%d logic cells lie over %.0f um from every spare cluster, the farthest %s at %.1f um "
+                      "from %s (centre %.2f, %.2f um)" % (len(over), SPARE_RADIUS, name, distance, cluster,
+                                                         *centres[cluster]))
+
     # Scan chains
 
     def pin_direction(self, instance, pin):
@@ -502,7 +560,8 @@ class Checker:
     def chains(self):
         self.build_connectivity()
         flops = {name for name, component in self.design["components"].items()
-                 if "SCD" in self.lef.get(component["master"], {}).get("pins", {})}
+                 if "SCD" in self.lef.get(component["master"], {}).get("pins", {})
+                 and not (self.spares and name.startswith("spare_"))}
         plain = [name for name, component in self.design["components"].items()
                  if re.match(r"sg13g2_df", component["master"])]
         if plain:
@@ -556,19 +615,19 @@ class Checker:
             self.fail("%d scan flops are on no chain, such as %s" % (len(missing), sorted(missing)[0]))
 
 
-def check(def_path, netlist_path, config_path, lef_paths):
+def check(def_path, netlist_path, config_path, lef_paths, spares=False):
     lef = read_lef(lef_paths)
     settings = read_settings(config_path)
     design = read_def(def_path)
     cell_area = netlist_cell_area(netlist_path, lef)
-    checker = Checker(design, lef, settings, cell_area)
+    checker = Checker(design, lef, settings, cell_area, spares)
     failures = checker.run()
     return failures, checker.notes
 
 
 # Self-test
 
-def synthetic_layout(lef, folder, defect=None):
+def synthetic_layout(lef, folder, defect=None, spares=False):
     """Write a layout that meets the plan, or one with the named defect, and return its files."""
     scale = 1000
     sram_width, sram_height = lef[SRAM]["size"]
@@ -623,6 +682,15 @@ def synthetic_layout(lef, folder, defect=None):
     nets["clk_reg"].append(("PIN", "clk_reg"))
     if defect == "halo":
         components.append(("stray", "sg13g2_buf_1", west_x + 100, bottoms[0] + sram_height + 2, "N"))
+
+    # Spare clusters, one beside the scan flops and one in the west corridor
+    if spares:
+        clusters = [(0, east_part + 60, margin_y + 420), (1, margin_x + 20, margin_y + 420)]
+        for index, x, y in clusters:
+            if defect == "spare_missing" and index == 0:
+                continue
+            components.append(("spare_%d_inv_0" % index, "sg13g2_inv_1", x, y, "N"))
+            components.append(("spare_%d_tielo_0" % index, "sg13g2_tielo", x + 1.44, y, "N"))
 
     band_low, band_high = bottoms[1] + sram_height, bottoms[2]
     gap_middle = west_x + sram_width + 35.0
@@ -738,23 +806,30 @@ DEFECTS = {
     "halo": "halo",
     "sync_end": "first stage of a synchronizer",
 }
+SPARE_DEFECTS = {
+    "spare_missing": "from every spare cluster",
+}
 
 
 def self_test(lef_paths):
     lef = read_lef(lef_paths)
+    cases = [(None, False)] + [(defect, False) for defect in DEFECTS] + \
+            [(None, True)] + [(defect, True) for defect in SPARE_DEFECTS]
     errors = 0
     with tempfile.TemporaryDirectory() as folder:
-        for defect in [None] + list(DEFECTS):
-            failures, _ = check(*synthetic_layout(lef, folder, defect), lef_paths)
+        for defect, spares in cases:
+            failures, _ = check(*synthetic_layout(lef, folder, defect, spares), lef_paths, spares)
             if defect is None:
                 good = not failures
                 detail = "; ".join(failures) if failures else "no violation"
             else:
-                good = any(DEFECTS[defect] in failure for failure in failures)
+                expected = SPARE_DEFECTS[defect] if spares else DEFECTS[defect]
+                good = any(expected in failure for failure in failures)
                 detail = "; ".join(failures) if failures else "no violation found"
-            print("%s %-14s %s" % ("ok  " if good else "FAIL", defect or "clean layout", detail))
+            name = defect or ("clean, spares" if spares else "clean layout")
+            print("%s %-14s %s" % ("ok  " if good else "FAIL", name, detail))
             errors += not good
-    print("%d passed, %d failed" % (len(DEFECTS) + 1 - errors, errors))
+    print("%d passed, %d failed" % (len(cases) - errors, errors))
     return 1 if errors else 0
 
 
@@ -769,8 +844,10 @@ def main():
                                                        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", SRAM + ".lef")])
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="target in percent of the core outside the macros")
+    parser.add_argument("--spares", action="store_true",
+                        help="measure every logic cell's distance to the spare clusters (cells named spare_<n>_*)")
     parser.add_argument("--self-test", action="store_true")
-    parser.add_argument("--write-case", metavar="DEFECT", choices=sorted(DEFECTS),
+    parser.add_argument("--write-case", metavar="DEFECT", choices=sorted(DEFECTS) + sorted(SPARE_DEFECTS),
                         help="write the self-test's layout with this defect into build/flow/check_cases/ and check it")
     arguments = parser.parse_args()
     globals()["UTILIZATION"] = arguments.utilization
@@ -781,12 +858,14 @@ def main():
         if arguments.write_case:
             folder = os.path.join(root, "build", "flow", "check_cases", arguments.write_case)
             os.makedirs(folder, exist_ok=True)
+            arguments.spares = arguments.spares or arguments.write_case in SPARE_DEFECTS
             arguments.def_path, arguments.netlist, arguments.config = synthetic_layout(
-                read_lef(arguments.lef), folder, arguments.write_case)
+                read_lef(arguments.lef), folder, arguments.write_case, arguments.spares)
         for path in [arguments.def_path, arguments.netlist, arguments.config] + arguments.lef:
             if not os.path.isfile(path):
                 raise Failure("missing input %s" % path)
-        failures, notes = check(arguments.def_path, arguments.netlist, arguments.config, arguments.lef)
+        failures, notes = check(arguments.def_path, arguments.netlist, arguments.config, arguments.lef,
+                                arguments.spares)
     except (Failure, OSError, ValueError, KeyError) as error:
         print("check_floorplan: cannot check: %s" % error)
         return 1

@@ -32,11 +32,12 @@ SCAN_DIR ?= $(CHECKS_DIR)/scan_sim
 RESET_X_DIR ?= $(CHECKS_DIR)/reset_x
 BAD_DIR := $(CHECKS_DIR)/bad
 MBIST_REVISION := $(filter base_mbist final_mbist final_mbist_141,$(REVISION))
+SPARE_REVISION := $(filter final_mbist_141,$(REVISION))
 
 OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply sram-lead $(if $(filter-out base,$(REVISION)),sram-places)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 
-.PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad mbist-sim
+.PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad mbist-sim floorplan-spares
 
 # $(call need,FILES): a missing input fails the check
 need = @for file in $(1); do \
@@ -51,7 +52,7 @@ scan-sim:
 	$(call need,$(SCAN_NETLIST) $(SCAN_REPORT) $(CELL_MODELS))
 	@mkdir -p $(SCAN_DIR)
 	@printf '%s\n' $(CELL_MODELS) $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv > $(SCAN_DIR)/files.f
-	@lengths=$$(python3 scripts/scan_lengths.py $(SCAN_REPORT) $(SCAN_NETLIST)) || exit 1; \
+	@lengths=$$(python3 scripts/scan_lengths.py $(if $(SPARE_REVISION),--spares) $(SCAN_REPORT) $(SCAN_NETLIST)) || exit 1; \
 	echo "scan-sim: $(SCAN_NETLIST) $$lengths"; \
 	status=0; $(call sim_netlist,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/sim.log,$$lengths) || status=$$?; \
 	$(call passed,$(SCAN_DIR)/sim.log,SCAN PASS)
@@ -88,6 +89,16 @@ sram-supply:
 sram-places:
 	$(call need,$(MACRO_DEF) $(MACRO_BASE_DEF))
 	python3 scripts/check_macros.py --base $(MACRO_BASE_DEF) --def $(MACRO_DEF)
+
+# The floorplan check of a given layout with the spare clusters measured, for
+# the speed grade's bad input. The utilization target is the Makefile's.
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/placed.def
+FLOORPLAN_UTILIZATION ?=
+
+floorplan-spares:
+	$(call need,$(FLOORPLAN_DEF) $(SYNTH_DIR)/cac.v)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --netlist $(SYNTH_DIR)/cac.v \
+	    --utilization $(FLOORPLAN_UTILIZATION) --spares
 
 # The bench's memory test run on four-state RTL, from the revision's sources or
 # from a copy's design.json. The bench's own SRAM model stands in for the macro,
@@ -137,6 +148,7 @@ own-checks-bad:
 	@python3 scripts/make_bad_cases.py rtl-no-reset --design $(DESIGN_JSON) --out $(BAD_DIR)/rtl-no-reset-src
 	$(KLAYOUT_PYTHON) scripts/check_gds_layers.py tests/cases/gds_clean.gds
 	$(if $(MBIST_REVISION),@python3 scripts/make_bad_cases.py result-late --design $(DESIGN_JSON) --out $(BAD_DIR)/result-late)
+	$(if $(SPARE_REVISION),@python3 scripts/make_bad_cases.py spare-removed --def $(FLOORPLAN_DEF) --out $(BAD_DIR)/spare-removed.def)
 	$(if $(MBIST_REVISION),$(CHECKS_MAKE) mbist-sim MBIST_SIM_DIR=$(BAD_DIR)/result-late-control)
 	@bad=0; \
 	$(call expect_fail,scan-swap,scan-sim SCAN_NETLIST=$(BAD_DIR)/scan-swap.v SCAN_DIR=$(BAD_DIR)/scan-swap,SCAN FAIL chain); \
@@ -148,6 +160,7 @@ own-checks-bad:
 	$(call expect_fail,gds-missing,gds-layers LAYER_GDS=$(BAD_DIR)/none.gds,cannot run); \
 	$(call expect_fail,macro-moved,sram-places MACRO_DEF=$(BAD_DIR)/macro-moved.def MACRO_BASE_DEF=$(SUPPLY_DEF),FAIL .* the base has); \
 	$(if $(MBIST_REVISION),$(call expect_fail,result-late,mbist-sim DESIGN_JSON=$(BAD_DIR)/result-late/design.json MBIST_SIM_DIR=$(BAD_DIR)/result-late/sim,$(call sim_assertion_failed,cac_mbist.sv));) \
+	$(if $(SPARE_REVISION),$(call expect_fail,spare-removed,floorplan-spares FLOORPLAN_DEF=$(BAD_DIR)/spare-removed.def FLOORPLAN_UTILIZATION=$(UTILIZATION_$(REVISION)),FAIL .* from every spare cluster);) \
 	exit $$bad
 
 # SRAM clock lead on the routed layout, against the least that each read

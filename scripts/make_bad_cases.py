@@ -121,6 +121,46 @@ def macro_moved(def_path, output):
     print("make_bad_cases: %s, %s moved 0.48 um east" % (output, component.group(1).split()[1]))
 
 
+# Spare clusters
+
+def spare_removed(def_path, output):
+    # The cluster nearest to the most cells is removed with its tie nets, so that
+    # the cells it served have only the clusters around it left.
+    text = read(def_path)
+    component = re.compile(r"^\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", re.M)
+    places = {}
+    spares = {}
+    for match in component.finditer(text):
+        name, x, y = match.group(1), int(match.group(2)), int(match.group(3))
+        cluster = re.match(r"(spare_\d+)_", name)
+        if cluster:
+            spares.setdefault(cluster.group(1), []).append((x, y))
+        else:
+            places[name] = (x, y)
+    if not spares:
+        raise Failure("%s: no spare cells" % def_path)
+    centres = {cluster: (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+               for cluster, cells in spares.items()}
+    served = dict.fromkeys(centres, 0)
+    for x, y in places.values():
+        served[min(centres, key=lambda cluster: (centres[cluster][0] - x) ** 2 + (centres[cluster][1] - y) ** 2)] += 1
+    removed = max(served, key=served.get)
+
+    for section in ("COMPONENTS", "NETS"):
+        match = re.search(r"^%s (\d+) ;\n(.*?)^END %s$" % (section, section), text, re.S | re.M)
+        if not match:
+            raise Failure("%s: no %s section" % (def_path, section))
+        statements = re.findall(r"^    - .*?;\n", match.group(2), re.S | re.M)
+        if "".join(statements) != match.group(2):
+            raise Failure("%s: unparsed statements in %s" % (def_path, section))
+        kept = [statement for statement in statements if not statement.startswith("    - %s_" % removed)]
+        body = "%s %d ;\n%s" % (section, len(kept), "".join(kept))
+        text = text[:match.start()] + body + text[match.end(2):]
+    write(output, text)
+    print("make_bad_cases: %s, cluster %s removed (%d cells, the nearest cluster to %d cells)"
+          % (output, removed, len(spares[removed]), served[removed]))
+
+
 # RTL
 
 def rtl_no_reset(root, design, output):
@@ -171,7 +211,7 @@ def result_late(root, design, output):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", choices=["scan-swap", "scan-cut", "strap-removed", "strap-moved",
-                                           "macro-moved", "rtl-no-reset", "result-late"])
+                                           "macro-moved", "spare-removed", "rtl-no-reset", "result-late"])
     parser.add_argument("--netlist")
     parser.add_argument("--report")
     parser.add_argument("--def", dest="def_path")
@@ -189,6 +229,8 @@ def main():
             sram_strap(arguments.def_path, arguments.out, arguments.case == "strap-moved")
         elif arguments.case == "macro-moved":
             macro_moved(arguments.def_path, arguments.out)
+        elif arguments.case == "spare-removed":
+            spare_removed(arguments.def_path, arguments.out)
         elif arguments.case == "result-late":
             result_late(arguments.root, arguments.design, arguments.out)
         else:
