@@ -540,3 +540,173 @@ the trial and before the release run. Results are those of run release-1.2.
      - lesser
      - The integration notes tell the chip to time the grade with its own views.
      - integration notes, section Speed grade 141 MHz
+
+Speed grade for tapeout
+-----------------------
+
+The plan of release 1.3 (specification, section Speed grade for tapeout) was reviewed
+twice: rows 69 to 75 are the findings of the plan's review, and rows 76 to 87 those of a
+second reviewer who worked cases through the written section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 69
+     - The spare clusters were planned on a regular grid. A cluster at the pixel band's
+       edge reaches a mid-band cell only within 68 um along the band, and whether a
+       grid's rows fall inside the 107 um and 111 um tall channels depends on its
+       alignment, so cells were left farther than 120 um from every cluster and the
+       planned totals were low.
+     - serious
+     - One row of clusters along the centre line of each standard-cell area, at a pitch
+       with (p/2)^2 + w^2 <= 120^2, 135.6 um in the band and about 50 clusters in all.
+     - ``check-floorplan``, which measures every cell's distance on the placed layout
+       and must fail on a layout with one cluster removed
+   * - 70
+     - The planned search for place-05's causes would miss the recovery half of its
+       failure, which arises in the ECO on the routed layout (119 reset and clear nets
+       buffered against crosstalk).
+     - serious
+     - place-05's netlist laid out again through detailed routing and the ECO, with a
+       step report after every step. The ECO leaves the reset release trees out of its
+       repair.
+     - run record place-06, and sign-off timing in ``func`` and ``shift`` (run record
+       signoff-07)
+   * - 71
+     - A second layout without spare cells was to give the cost of a metal fix, but a
+       new layout shifts untouched paths by 0.3 to 1 ns, while a metal fix moves no
+       cell and spends the routed slack of the paths it touches.
+     - serious
+     - A trial on a copy of the routed database, under a sign-off configuration whose
+       ``[frozen]`` table keeps the base layers, wires the farthest allowed spare gate
+       into the worst path of each pixel stage.
+     - run record eco-01 and its sign-off run
+   * - 72
+     - A plain spare flip-flop wired in by metal is on no scan chain and breaks full
+       scan.
+     - serious
+     - Spare flip-flops are scan flops with reset and every input tied. The stitcher
+       skips them by name, each cluster has a clock buffer for a new leaf, and the
+       integration notes describe how metal stitches a used flop into a chain.
+     - ``scan-sim`` of the grade with the spares present
+   * - 73
+     - An allow entry for the spares in sign-off's structure check fails when it
+       matches nothing.
+     - lesser
+     - An entry is added only for what the check reports about the spares.
+     - sign-off of the grade (run record signoff-07)
+   * - 74
+     - No RTL could meet the placed bar while it counted the 512 SRAM capture
+       registers, which stand at -0.395 ns before the tree.
+     - lesser
+     - The bar leaves them out, and ``sram-lead`` judges them after the tree.
+     - placed stage report and ``sram-lead`` of the grade (run record signoff-07)
+   * - 75
+     - One tie-low cell cannot hold a cluster's 33 low inputs under the library's
+       fanout limit of 8.
+     - lesser
+     - Five tie-low cells and one tie-high in each cluster, four tie-low cells in the
+       pixel band's clusters.
+     - sign-off's electrical check of the grade (run record signoff-07)
+   * - 76
+     - A metal fix's cost of about 0.3 ns holds only for a strong source and a straight
+       route. A ``nand2_1`` source with the spare 120 um away on the diagonal (170 um
+       of route each way) costs about 0.66 ns, 0.70 ns with the late derate, which only
+       transfer stage 12 of release 1.2 covered, and the SRAM read (+0.218 ns) was not
+       counted.
+     - serious
+     - The cost is given as 0.3 to 0.7 ns. The trial wires the spare NAND2 of the
+       cluster farthest within the rule into each stage's worst path, as the router
+       routes it, with sign-off's derate, and the SRAM read, line-store write data and
+       frame control are among its rows.
+     - run record eco-01
+   * - 77
+     - Nothing kept the revision cells and spares alive. The floorplan step's dead-logic
+       removal deletes an unloaded tie cell and unloaded spares, its tie repair replaces
+       a wired tie cell by a new one beside its load, and synthesis drops an unloaded
+       tie cell.
+     - serious
+     - The wrapper's cells are kept by synthesis, and the flow marks the revision and
+       spare cells as not to be touched before any step can remove them. The revision
+       pairs are placed side by side by the flow.
+     - synthesized and routed netlists of the grade, and ``check-floorplan`` (run record
+       signoff-07)
+   * - 78
+     - With the repair after global routing skipped, the ECO starts about 0.36 ns short
+       on extracted wires in a band that the spares make fuller, and it makes room the
+       same way, so band cells could again land across an SRAM row.
+     - serious
+     - The step report counts the band's registers outside the band and each area's
+       rows in use after every step, the ECO included, and the run record gives them.
+     - step report of the grade (run records place-06 and signoff-07)
+   * - 79
+     - The pitch rule covers the middle of a row only. Starting a row at its end and
+       stepping at the largest pitch leaves a cell 127.4 um from any cluster where the
+       south channel meets the east strip.
+     - lesser
+     - Each row takes k = ceil(L / p) clusters at a pitch of L / k, the end clusters half
+       a pitch from the row's ends.
+     - ``check-floorplan``
+   * - 80
+     - A cluster's cells are 82 um wide in one row, wider than the column gap, and a
+       gate of a cluster can lie far beyond its centre.
+     - lesser
+     - A cluster's cells stand in a compact block of rows, and the spare map gives every
+       cell's own place, so a fix can measure to the gate it uses.
+     - spare map of the hand-off
+   * - 81
+     - The rule for wiring in a spare flip-flop was incomplete: its clock buffer's input,
+       the full scan enable tree, hold on the new chain link and its reset.
+     - lesser
+     - The integration notes give all four rules with their figures.
+     - integration notes, section Spare cells
+   * - 82
+     - The pixel band's clusters have no flip-flops, so a band cell's nearest spare
+       flip-flop can be over 400 um away, and the registers of stages 2 and 3 stand in
+       the band.
+     - lesser
+     - Kept as planned, since the band is the fullest area. The integration notes give
+       the distance from the band to the nearest spare flip-flops.
+     - integration notes, section Spare cells
+   * - 83
+     - The spare flip-flops' clocks are tied low, so the timer reports them as
+       unclocked, and the placed and routed netlists hold registers that synthesis does
+       not. CI's unconstrained-endpoint check, sign-off's constraint, clock and
+       equivalence checks and the scan targets might fail on them.
+     - lesser
+     - Each check is run on the grade with the spares present, and any entry that one
+       needs is written with its reason.
+     - CI of the grade, and its sign-off (run record signoff-07)
+   * - 84
+     - The spare distance check was not limited to the grade, and the other revisions
+       have no clusters.
+     - lesser
+     - The check measures the distance for ``final_mbist_141`` only.
+     - ``check-floorplan`` of every revision
+   * - 85
+     - The revision bit wrapper was missing from the grade patch's list of contents.
+     - lesser
+     - The grade's patch holds the wrapper and the register file's change, so the other
+       revisions stay byte for byte.
+     - ``make signoff``'s release checksums
+   * - 86
+     - The band was given in core coordinates and place-06's moves in die coordinates,
+       the north channel is 111.1 um tall, and place-05's routed setup was given as
+       both -1.706 ns and -1.669 ns.
+     - lesser
+     - Coordinates are die coordinates throughout, and each figure names its source:
+       -1.706 ns is sign-off's at 4 threads, -1.669 ns the flow's step report at 8.
+     - specification, section Speed grade for tapeout
+   * - 87
+     - With the reset release nets left out of the ECO's repair, nothing in the flow
+       mends a slew, load, fanout or removal miss on them after routing.
+     - lesser
+     - Sign-off's electrical and timing checks still judge every one of those nets, and
+       the ECO report lists them.
+     - sign-off of the grade (run record signoff-07)

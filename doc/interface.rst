@@ -7,7 +7,7 @@ timing). Everything here holds for every revision unless a row says otherwise. T
 revisions ``base_mbist`` and ``final_mbist`` behave exactly as ``base`` and ``final``,
 apart from the memory test (section Memory test below). The 141 MHz speed grade
 ``final_mbist_141`` behaves exactly as ``final_mbist`` at a pixel clock of up to
-141.0 MHz, apart from its ID value.
+141.0 MHz, apart from its ID value, whose revision field is set in metal.
 
 Ports
 -----
@@ -182,7 +182,9 @@ is ignored, and both are acknowledged.
      - 0x43414313 (base), 0x43414323 (final), 0x43414333 (base_mbist), 0x43414343
        (final_mbist), 0x43414353 (final_mbist_141)
      - 0x434143 in [31:8], revision in [7:4] (1 base, 2 final, 3 base_mbist,
-       4 final_mbist, 5 final_mbist_141), ``WINDOW_WIDTH`` in [3:0]
+       4 final_mbist, 5 final_mbist_141), ``WINDOW_WIDTH`` in [3:0]. In
+       ``final_mbist_141`` the revision comes from four revision bit cells and is set
+       in metal, and it reads 5 until a metal change moves it
    * - 0x04
      - ``CONTROL``
      - [0] ``ENABLE``

@@ -14,7 +14,9 @@ The block is one flat level, ``cac``, built from this repository in two revision
 ``base_mbist`` and ``final_mbist``, which add a memory self-test (section Memory test).
 Release 1.0 is ``base`` and ``final``, and release 1.1 adds the two test revisions.
 Release 1.2 adds ``final_mbist_141``, ``final_mbist`` at 141 MHz for 60 frames per second
-(section Speed grade 141 MHz).
+(section Speed grade 141 MHz). Release 1.3 rebuilds the grade for the chip's tapeout,
+with spare cells and a revision field that a metal change can set (section Speed grade
+for tapeout).
 Ports and registers are in the interface document (Adelboden-CAC interface).
 
 RTL freeze
@@ -896,9 +898,11 @@ The other stages have at least 0.69 ns of slack. Layout repair at the tighter cl
 the 1.3 ns of stage 9 by sizing and buffering, so the grade needs no change of the RTL.
 A rebalancing of the RTL that met the placed bar (worst slack after global placement,
 before repair, within about 5% of the period) routed worse than the unchanged RTL, by
-1.7 ns of setup and 3.7 ns of recovery, and was not taken (run record place-05). The
+routing at -1.706 ns of setup and -3.463 ns of recovery, and was not taken (run record
+place-05). The
 unchanged RTL misses that bar by 3.2 ns on the line-store write data, whose weak driver
-across the bank repair mends.
+across the bank repair mends. Release 1.3 takes the rebalancing, with a flow that keeps
+its routed timing (section Speed grade for tapeout).
 
 SRAM read
 ~~~~~~~~~
@@ -1025,3 +1029,272 @@ release-1.2) keeps the floorplan of every revision:
    :width: 600
    :alt: routed speed grade: the eight SRAMs in two columns of four facing two channels,
          the pixel band between the pairs, vote, transfer and desaturation in the east strip
+
+Speed grade for tapeout
+-----------------------
+
+``final_mbist_141`` is the next block to go to the chip's tapeout. Once the base layers
+are ordered, a fix can be made in metal only, and that needs spare cells already placed
+in the layout and a revision field that a metal change can set. Release 1.2 has neither.
+Its closure also did not survive a change of the netlist: the rebalanced RTL of run
+place-05 met the placed bar but routed at -1.706 ns of setup and -3.2 to -3.5 ns of
+recovery in ``shift``. Spare cells change the netlist too, so we first fixed both causes
+of those losses in the flow, and then rebuilt the grade with the rebalanced RTL, the
+spare cells and the revision cells. The result is release 1.3.
+
+What stays
+~~~~~~~~~~
+
+Everything that release 1.2 kept stays: the cell name ``cac``, every port, the register
+map and the ID value 0x43414353, ``clk_pix`` at 7.09 ns, ``clk_reg`` at 50 MHz, scan
+shift at 25 MHz, the uncertainties, the three corners, the port budgets in nanoseconds,
+the crossing bounds of at most 7.0 ns, the latency of 19 cycles and one pixel per clock.
+The outline and pins are held to the base's routed layout by sign-off's frozen check,
+and the SRAM places by the own check ``sram-places``. The grade's locked limits do not
+change.
+
+``base``, ``final``, ``base_mbist`` and ``final_mbist`` keep their RTL, bench, patches,
+configurations and routed DEFs byte for byte, and ``make signoff`` holds the DEFs to
+their release checksums. Every change of the flow is therefore a setting of the grade
+alone. Release 1.2's layout of the grade is replaced, and it still rebuilds from
+release 1.2's commit (347dfb1).
+
+RTL
+~~~
+
+The grade's patch takes the four moves of run place-05: ``slot_virtual`` decoded from
+the frame control's state register, a write word built in each line store, a one-hot
+read-buffer select in each store, and a one-hot source for each window row. No stage is
+added and the latency stays 19 cycles.
+
+The same patch holds the revision bit wrapper and the register file's use of it
+(section Revision cells), so the other revisions keep their sources.
+
+The placed bar is the worst setup slack at the slow corner after placement, before
+timing repair, with scan flops, clock gates, OCV and uncertainty, and it must lie within
+5% of the period (-0.35 ns). It counts every endpoint except the 512 SRAM capture
+registers. Their slack before the tree comes from the lead of the SRAM clock branch,
+which is built with the tree, so they stand at -0.395 ns whatever the RTL, and the
+own check ``sram-lead`` judges them after the tree. The row of the placed bar in
+``signoff/pending`` is removed once the bar is met.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells stand in clusters of a fixed mix. They are placed after the floorplan
+and before global placement as fixed cells, so the placer works round them and no later
+step moves them. Standard cells stand only in the west corridor, the column gap, the two
+channels, the pixel band and the east strip, and each of these areas gets one row of
+clusters along its centre line. The pitch puts every standard cell within 120 um of a
+cluster, measured in a straight line from the cell's centre to the cluster's centre.
+
+With a row along the centre line of an area 2w wide, the farthest point lies at the
+area's edge halfway between two clusters, so the pitch p must satisfy::
+
+    (p/2)^2 + w^2 <= 120^2
+
+The pixel band is 198 um tall (y = 501.30 to 699.30 um in die coordinates, which this
+section uses throughout), so w = 99 um and
+p <= 2 sqrt(120^2 - 99^2) = 135.6 um. A row of length L gets k = ceil(L / p) clusters
+at a pitch of L / k, the first and last half a pitch from the row's ends, so the row's
+ends are covered as well as its middle. The column gap splits the band and both
+channels in two, and each part is a row of its own. Each 784.5 um half of the band gets
+6 clusters at 130.7 um, so the farthest point of the band lies 119.2 um from a
+cluster. The flow prints each area's count, pitch and farthest point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 14 14 18
+
+   * - Area
+     - Size (um)
+     - Clusters
+     - Pitch (um)
+     - Farthest (um)
+   * - west corridor
+     - 100.7 x 1183.1
+     - 6
+     - 197.2
+     - 115.2
+   * - column gap
+     - 70.4 x 1183.1
+     - 6
+     - 197.2
+     - 109.5
+   * - east strip
+     - 153.0 x 1183.1
+     - 7
+     - 169.0
+     - 114.4
+   * - south channel, each half
+     - 784.5 x 107.3
+     - 4
+     - 196.1
+     - 112.1
+   * - pixel band, each half
+     - 784.5 x 198.0
+     - 6
+     - 130.7
+     - 119.2
+   * - north channel, each half
+     - 784.5 x 111.1
+     - 4
+     - 196.1
+     - 113.2
+
+That is 47 clusters. The corridor and gap clusters keep out of the stretches beside the
+two SRAM rows that border the band, where the read data run to the window, since a
+trial with clusters there left the router with thousands of violations. A regular grid
+does not serve. A cluster at the band's edge reaches a
+cell in the middle of the band only within 68 um along the band, and whether a grid's
+rows fall inside the 107 um and 111 um tall channels depends on its pitch and alignment, so a
+coarse grid can miss them altogether. The floorplan check measures the
+distance on the placed layout of ``final_mbist_141``, the only revision with spares, and
+fails when any standard cell lies farther than 120 um from every cluster.
+
+A cluster holds the following cells, and tie cells hold every input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Inputs held
+   * - inverter (``sg13g2_inv_1``)
+     - 4
+     - 4 low
+   * - NAND2, NOR2
+     - 2 each
+     - 8 low
+   * - AOI21, OAI21, MUX2
+     - 1 each
+     - 9 low
+   * - XOR2
+     - 1
+     - 2 low
+   * - buffer of drive 4, clock buffer (``sg13g2_buf_4``, the master that the tree
+       builder uses most in the grade, 603 of its 1,187 buffers)
+     - 1 each
+     - 2 low
+   * - scan flip-flop with reset (``sg13g2_sdfrbpq_1``)
+     - 2
+     - D, SCD, SCE and CLK low (8), ``RESET_B`` high (2)
+
+The library's fanout limit of 8 holds on tie nets too, so the 33 inputs held low need
+five tie-low cells and the two reset inputs one tie-high, 22 cells of about 300 um2 in a
+cluster. Outputs stay open. The clusters in the pixel band leave out the flip-flops and
+their tie-high, because the band's rows are the fullest of the block (91% after
+placement). Their 25 low inputs need four tie-low cells, 18 cells of about 160 um2,
+and their area counts in the band's density before global placement. The corridor and
+gap clusters at the band's height keep their flip-flops. In all the layout holds 986
+spare cells of 12,458 um2, 3% of the logic cells and 1.2 points of utilization. The
+spare cells' names begin with ``spare_``, and they are counted apart from the logic
+cells and from the utilization of the scan netlist, so the floorplan check's band of 55%
+to 59% stays as it is.
+
+The spares are on no scan chain and in no clock tree. The stitcher skips every cell
+whose name begins with ``spare_``, because a scan flop with its clock tied low would
+stop it. A spare flip-flop that a metal fix uses must be a scan flop, since a plain flop
+wired in by metal is on no chain and breaks full scan. The fix stitches it into a chain
+(SCD from the chain's previous flop, Q to the next flop's SCD, SCE to the scan enable
+tree) and connects its CLK to a leaf of the clock tree. Where that leaf already drives
+eight sinks, the cluster's clock buffer becomes a new leaf driver. The same limit of 8
+holds on the scan enable tree, whose leaves are grouped by eights (section Clock gating
+and test).
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The ID register's revision field [7:4] comes from four revision bit cells behind a
+wrapper. Each bit cell is a tie-high and a tie-low cell side by side, and one of the two
+is wired to the register read multiplexer. Synthesis and layout keep both cells, so a
+metal-only change can set any revision value by moving one connection per bit. The bit
+cells sit next to the register file's read multiplexer. The field reads 5 until a metal
+change moves it.
+
+What a metal fix costs
+~~~~~~~~~~~~~~~~~~~~~~
+
+A metal fix can move, size or buffer no cell, so its timing rests on the routed slack of
+the paths that it touches. A spare NAND2 120 um away costs 0.3 to 0.7 ns at the slow
+corner. With a strong source and a straight route it is about 0.22 ns of gate delay into
+the return wire and the next pin, and about 0.07 ns for the stub that the source net
+gains. A ``nand2_1`` source with the spare on the diagonal, 170 um of route each way,
+slows the source by 0.26 ns and the spare by its slower input edge, about 0.7 ns with
+the late derate. Release 1.2 had +0.171 ns left after routing on sharpness stage 3,
++0.226 ns on vote stage 9 and +0.218 ns on the SRAM read.
+
+The cost is therefore measured on the grade's own routed database. On a copy of it, a
+trial cuts the net into the worst endpoint of each pixel stage, of the SRAM read
+capture, of the line-store write data and of the frame control, and puts between them
+the spare NAND2 of the cluster farthest from the endpoint's driver within the 120 um
+rule, as the router routes it. Sign-off times the copy with its late derate, under a
+configuration whose ``[frozen]`` table keeps the base layers, and the trial records the
+slack lost. The trial keeps timing, not function. Each stage's routed slack should cover that cost, so that a one-gate
+fix on any stage can close. A stage that does not is listed with its figure in the
+README and the integration notes. Run record eco-01 gives the trial's figures, and the
+copy is not handed off.
+
+Causes of place-05's losses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We laid place-05's netlist out again through detailed routing and the ECO, with a step
+report after every step: setup, recovery, hold and removal in ``func`` and ``shift``,
+and the pixel band's registers inside and outside the band (run record place-06). The
+setup and the recovery losses have separate causes.
+
+Up to the clock tree the band's registers stay in the band, and after the tree and its
+repair the design meets setup with +0.237 ns on placement estimates. Routed estimates
+read about 0.6 ns worse, and the timing repair after global routing upsized and buffered
+to win that back. The band's rows were 91% full after placement and 97% after that
+repair, so the repair made room by moving about 100 cells from the band's edge rows
+220 um straight across an SRAM row into the channel beside it (from y = 514 um to
+y = 291 um, for example), where their nets run round the SRAM row. The routed design
+stood at -1.669 ns in the flow's step report at 8 threads (sign-off had read -1.706 ns
+on place-05's layout at 4 threads), and one low-pass path through an XOR2 in the
+channel took 1.8 ns.
+Keeping the repair from moving cells did not help, since the moves come from making
+room, not from its placement moves. The grade therefore skips the repair after global
+routing. The tree's repair on placement estimates and the ECO on the extracted layout
+close it, and the band's cells stay in the band. The ECO makes room the same way, so the
+step report counts the band's registers outside the band and each area's rows in use
+after the ECO too, and the run records give them.
+
+The tree and its repair met recovery with +1.1 ns in ``func`` and +1.35 ns in ``shift``,
+and the routed design still did (+1.19 and +1.62 ns). The ECO's electrical repair then
+found 119 reset and clear nets that switching neighbours could flip, and buffered them
+into chains against crosstalk, which no limit asks for. Recovery fell to -3.2 ns in both
+modes. In the grade, the ECO leaves the nets of each reset release tree, from the reset
+source to the clear pins, out of its repair, because the release tree built before
+routing already meets recovery.
+
+Sign-off's electrical and timing checks still judge slew, load, fanout, recovery and
+removal on those nets. This leaves a known limit: the layout tool's crosstalk estimate
+on them is reported, but sign-off does not time crosstalk, so nothing in sign-off checks
+them against it. The figures of the grade after both fixes are in the run record of its
+layout.
+
+Closure
+~~~~~~~
+
+The grade is closed when sign-off passes in ``func`` and ``shift`` at the slow, typical
+and fast corners, ``signoff run --release`` passes, and every own check passes, the SRAM
+lead check included. Release 1.2 left each SRAM only 0.22 ns above its least lead, and
+the clock tree of the new netlist must still keep every SRAM above it. Violations left
+on the routed database are fixed by the flow's scripted ECO. Sign-off's structure check
+gets an allow entry for the spare cells only where it reports them, because an entry
+that matches nothing fails.
+
+Hand-off
+~~~~~~~~
+
+The grade is handed off with the views of release 1.2 and a spare map, which gives every
+cluster's cells with their names and coordinates and is written from the routed database
+by a script in the repository. The integration notes describe the revision field, the
+spare cells, how a metal fix wires in a spare gate and a spare flip-flop, and what each
+stage can take. A change note lists what changed against release 1.2's grade.
+
+Release 1.4 is to make a functional fix in metal only on this database, with the base
+layers frozen and the revision field moved to 6, under a sign-off configuration of its
+own with a ``[frozen]`` table.
