@@ -111,9 +111,14 @@ export CAC_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 # a channel, whose nets then ran round the SRAMs; the tree's repair and
 # the ECO on extracted wires close the grade without it. The ECO keeps
 # the reset release nets out of its repair (eco.tcl).
+# Without that repair, the tree's repair is the last before routing, so it
+# and the ECO keep 0.3 ns in hand for what routing adds (cts_repair.tcl,
+# eco.tcl): with 0.1 ns a write-data path that crosses the bank twice routed
+# at -0.04 ns, which the ECO could not win back.
 ifeq ($(FLOW_VARIANT),final_mbist_141)
 export SKIP_INCREMENTAL_REPAIR = 1
 export CAC_ECO_KEEP_RESET_TREES = 1
+export CAC_REPAIR_SETUP_MARGIN = 0.3
 endif
 
 # Stage inputs

@@ -27,6 +27,9 @@ report_sram_clock "tree as built" $report_dir/4_sram_lead_built.rpt
 report_clock_branches "tree as built" $report_dir/4_clock_branches_built.rpt
 
 # Repair
+if {[info exists ::env(CAC_REPAIR_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(CAC_REPAIR_SETUP_MARGIN)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

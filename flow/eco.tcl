@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
+if {[info exists ::env(CAC_REPAIR_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(CAC_REPAIR_SETUP_MARGIN)
+}
 
 # Parasitics by corner
 # The repairs time the extracted wires of the finish stage. Extraction
