@@ -33,6 +33,7 @@ UTILIZATION_final_mbist_141 := 57
 .PHONY: layout-base_mbist layout-final_mbist signoff-base_mbist signoff-final_mbist released-layouts test-power
 .PHONY: released-layout-base_mbist released-layout-final_mbist
 .PHONY: grade-source eco-patch-grade layout-final_mbist_141 signoff-final_mbist_141 ci-final_mbist_141 sram-power
+.PHONY: metal-fix-trial
 
 # Final revision's sources
 # The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
@@ -269,6 +270,27 @@ sram-power:
 	signoff run $(SRAM_IR_DIR)/$(BUILD_NAME).toml --only power,ir -j 7 --out build/signoff/$(BUILD_NAME)_sram_ir
 	signoff run $(SRAM_IR_DIR)/$(BUILD_NAME)_test.toml --only power,ir -D power_run=test=mbist -j 7 \
 	    --out build/signoff/$(BUILD_NAME)_test_sram_ir
+
+# Metal fix trial of the speed grade on a copy of its routed layout, then
+# sign-off's timer on the start and on the trial, and the frozen check that
+# only metal changed. Sign-off exits with 1 when a slack is negative, and
+# the trial is there to measure such losses, so an exit of 1 is accepted.
+# The table then fails unless both slack checks ran and the frozen check
+# passed.
+METAL_FIX_CONFIG := signoff/cac_final_mbist_141_metal_fix.toml
+METAL_FIX_DIR := build/flow/cac_final_mbist_141_metal_fix
+METAL_FIX_SIGNOFF := build/signoff/cac_final_mbist_141_metal_fix
+METAL_FIX_COST_NS := 0.7
+
+metal-fix-trial:
+	$(MAKE) --no-print-directory -f flow/flow.mk metal-fix-trial REVISION=final_mbist_141
+	status=0; signoff run $(METAL_FIX_CONFIG) -D layout=build/flow/cac_final_mbist_141/final.def --only slack \
+	    --out $(METAL_FIX_SIGNOFF)_start -j $(THREADS) || status=$$?; test $$status -le 1
+	status=0; signoff run $(METAL_FIX_CONFIG) --only slack,frozen \
+	    --out $(METAL_FIX_SIGNOFF) -j $(THREADS) || status=$$?; test $$status -le 1
+	python3 scripts/metal_fix_table.py --trial $(METAL_FIX_DIR)/metal_fix.tsv \
+	    --start-signoff $(METAL_FIX_SIGNOFF)_start --trial-signoff $(METAL_FIX_SIGNOFF) \
+	    --cost $(METAL_FIX_COST_NS) --out $(METAL_FIX_DIR)/metal_fix_table.txt
 
 # Views for the chip's integration, read back and checked
 # Each revision's views are read back, and each check must fail on its bad input.

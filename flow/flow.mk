@@ -2,6 +2,7 @@
 #
 #   make -f flow/flow.mk floorplan | place | cts | global_route | route | finish | eco | final
 #   make -f flow/flow.mk timing | congestion | repair | stages | stages-cts | stages-final | sram-lead | clean
+#   make -f flow/flow.mk metal-fix-trial REVISION=final_mbist_141
 #
 # REVISION=final lays out the final revision with the same scripts and settings,
 # and so on for the other revisions; the speed grade gets its own SDC.
@@ -32,6 +33,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place cts global_route route finish eco final timing congestion repair stages stages-cts stages-final sram-lead clean step-report
+.PHONY: metal-fix-trial
 .DELETE_ON_ERROR:
 
 # Synthesis results
@@ -179,3 +181,28 @@ step-report:
 	        STEP_ODB=$${step%%:*}.odb STEP_WIRES=$${step##*:} STEP_MODE=$${mode%%:*} STEP_SDC=$${mode#*:} \
 	        STEP_REPORT=$(abspath $(STEP_REPORT)) || exit 1; \
 	done; done
+
+# Metal fix trial of the speed grade
+# A spare NAND2 goes into the worst setup path of each pixel stage on a copy
+# of the routed database, and the touched nets are routed again. Both runs
+# take the copy's folder as their results folder, so nothing is written
+# beside the grade's results, and no hand-off view reads it. The stage
+# report of the copy picks the paths.
+METAL_FIX = $(WORK_HOME)/$(BUILD_NAME)_metal_fix
+METAL_FIX_INPUTS = 7_eco.odb 7_eco_slow.spef 6_final.sdc 7_eco_fill.json
+
+metal-fix-trial:
+	@test "$(REVISION)" = final_mbist_141 || { echo "metal-fix-trial: only REVISION=final_mbist_141 has spare cells"; exit 1; }
+	@for file in $(METAL_FIX_INPUTS); do test -f $(RESULTS)/$$file || \
+	    { echo "metal-fix-trial: $(RESULTS)/$$file is missing"; exit 1; }; done
+	rm -rf $(METAL_FIX)
+	mkdir -p $(METAL_FIX)
+	cp $(RESULTS)/7_eco.odb $(METAL_FIX)/start.odb
+	cp $(RESULTS)/7_eco_slow.spef $(METAL_FIX)/start_slow.spef
+	cp $(RESULTS)/6_final.sdc $(RESULTS)/7_eco_fill.json $(METAL_FIX)/
+	$(ORFS) run RESULTS_DIR=$(METAL_FIX) RUN_SCRIPT=$(ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=9_metal_fix_stages \
+	    STAGE_ODB=start.odb STAGE_SDC=6_final.sdc STAGE_SPEF=$(METAL_FIX)/start_slow.spef \
+	    STAGE_REPORT=$(METAL_FIX)/stages_start.txt STAGE_PROPAGATED=1
+	$(ORFS) run RESULTS_DIR=$(METAL_FIX) RUN_SCRIPT=$(ROOT)/flow/metal_fix_trial.tcl RUN_LOG_NAME_STEM=9_metal_fix \
+	    METAL_FIX_SDC=$(ROOT)/constraints/func$(MODE_SDC_SUFFIX).sdc METAL_FIX_STAGES=$(METAL_FIX)/stages_start.txt \
+	    METAL_FIX_RADIUS=120
