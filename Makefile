@@ -208,6 +208,7 @@ signoff-final_mbist_141: layout-final_mbist_141 layout-base
 	$(MAKE) --no-print-directory signoff-revision REVISION=final_mbist_141
 	$(MAKE) --no-print-directory test-power REVISION=final_mbist_141
 	$(MAKE) --no-print-directory sram-power REVISION=final_mbist_141
+	$(MAKE) --no-print-directory metal-fix-trial
 
 signoff: signoff-base signoff-final signoff-base_mbist signoff-final_mbist signoff-final_mbist_141
 

@@ -49,6 +49,10 @@ FUNC_LIBS = $(CORNERS:%=cac_%.lib)
 SHIFT_LIBS = $(CORNERS:%=cac_shift_%.lib)
 VIEWS = cac.gds cac.lef cac.v $(FUNC_LIBS) $(SHIFT_LIBS) $(CORNERS:%=cac_%.spef) $(MODES:%=cac_%.sdc)
 
+# The speed grade also hands over the map and picture of its spare cells.
+SPARE_VIEWS = $(if $(filter final_mbist_141,$(REVISION)),spare_map.rst spares.png)
+VIEWS += $(SPARE_VIEWS)
+
 handoff: $(HANDOFF_DIR)/MANIFEST
 
 # Layout, netlist and parasitics
@@ -92,6 +96,16 @@ $(FUNC_LIBS:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/cac_%.lib: $(ODB) $$(SPEF_$$*) $
 $(SHIFT_LIBS:%=$(HANDOFF_DIR)/%): $(HANDOFF_DIR)/cac_shift_%.lib: $(ODB) $$(SPEF_$$*) $(ROOT)/flow/handoff.tcl $(SDC_PARTS)
 	$(call timing_view,shift,$*)
 
+# Spare map and picture
+$(HANDOFF_DIR)/spare_map.rst: $(LAYOUT)/final.def $(ROOT)/scripts/spare_map.py
+	mkdir -p $(@D)
+	python3 $(ROOT)/scripts/spare_map.py --def $< --out $@
+
+$(HANDOFF_DIR)/spares.png: $(LAYOUT)/final.def $(ROOT)/flow/spare_image.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash $(ROOT)/flow/spare_image.tcl
+
 # Mode constraints
 $(HANDOFF_DIR)/cac_%.sdc: $(ROOT)/constraints/%$(MODE_SDC_SUFFIX).sdc $(ODB) $(SPEF_slow_1p08V_125C) $(SPEF_fast_1p32V_m40C) \
   $(ROOT)/flow/handoff_sdc.tcl $(SDC_PARTS)
@@ -117,7 +131,9 @@ $(HANDOFF_DIR)/MANIFEST: $(VIEWS:%=$(HANDOFF_DIR)/%)
 	    $(foreach corner,$(CORNERS),cac_$(corner).lib "$(call timing_source,func,$(corner))") \
 	    $(foreach corner,$(CORNERS),cac_shift_$(corner).lib "$(call timing_source,shift,$(corner))") \
 	    $(foreach corner,$(CORNERS),cac_$(corner).spef "$(call source_of,$(SPEF_$(corner)))") \
-	    $(foreach mode,$(MODES),cac_$(mode).sdc "constraints/$(mode)$(MODE_SDC_SUFFIX).sdc with the files it sources written in"); \
+	    $(foreach mode,$(MODES),cac_$(mode).sdc "constraints/$(mode)$(MODE_SDC_SUFFIX).sdc with the files it sources written in") \
+	    $(if $(SPARE_VIEWS),spare_map.rst "spare cells of $(call source_of,$(LAYOUT)/final.def) by scripts/spare_map.py" \
+	        spares.png "SRAMs and spare clusters of $(call source_of,$(LAYOUT)/final.def)"); \
 	  echo; \
 	  echo "The typical parasitics are the nominal extraction, which the slow and fast ones scale by 1.12 and 0.88."; \
 	  echo "The fast timing views use the SRAM's view at -55 C, the nearest that the kit has."; \

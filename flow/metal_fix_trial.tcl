@@ -104,29 +104,36 @@ foreach {unit place} $stage_groups {
     }
     lassign $source_centre source_x source_y
 
+    # Where earlier stages have taken every NAND2 in reach, as in the east
+    # strip where the transfer and desaturation stages meet, a NOR2 stands in.
     set spare ""
     set distance -1
     set reach -1
-    dict for {index centre} $cluster_centres {
-        lassign $centre x y
-        set gap [expr {hypot($x - $source_x, $y - $source_y)}]
-        if {$gap <= $spare_radius} {
-            set reach [expr {max($reach, $gap)}]
-        }
-        if {$gap > $spare_radius || $gap <= $distance} {
-            continue
-        }
-        foreach name [list spare_${index}_nand2_0 spare_${index}_nand2_1] {
-            set candidate [$block findInst $name]
-            if {$name ni $used_spares && $candidate ne "NULL" && [[$candidate findITerm Y] getNet] eq "NULL"} {
-                set spare $name
-                set distance $gap
-                break
+    foreach kind {nand2 nor2} {
+        dict for {index centre} $cluster_centres {
+            lassign $centre x y
+            set gap [expr {hypot($x - $source_x, $y - $source_y)}]
+            if {$gap <= $spare_radius} {
+                set reach [expr {max($reach, $gap)}]
             }
+            if {$gap > $spare_radius || $gap <= $distance} {
+                continue
+            }
+            foreach name [list spare_${index}_${kind}_0 spare_${index}_${kind}_1] {
+                set candidate [$block findInst $name]
+                if {$name ni $used_spares && $candidate ne "NULL" && [[$candidate findITerm Y] getNet] eq "NULL"} {
+                    set spare $name
+                    set distance $gap
+                    break
+                }
+            }
+        }
+        if {$spare ne ""} {
+            break
         }
     }
     if {$spare eq ""} {
-        error "Metal fix: no free spare NAND2 lies within $::env(METAL_FIX_RADIUS) um of [$source getName]"
+        error "Metal fix: no free spare NAND2 or NOR2 lies within $::env(METAL_FIX_RADIUS) um of [$source getName]"
     }
     lappend used_spares $spare
 
@@ -157,8 +164,8 @@ puts "Metal fix: [llength $fills] fill shapes removed"
 
 # Edits
 # The D pin moves to a net of its own, driven by the spare, whose two inputs
-# leave their tie-low net for the old one. The NAND2 then works as an
-# inverter and the function changes, which the trial accepts. The spares
+# leave their tie-low net for the old one. The NAND2 or NOR2 then works as
+# an inverter and the function changes, which the trial accepts. The spares
 # are held by dont_touch, which is lifted for the edit and set again.
 global_route -start_incremental
 set touched {}
@@ -337,9 +344,9 @@ set report [open $trial/metal_fix.rpt w]
 set table [open $trial/metal_fix.tsv w]
 puts $table [join {unit stage endpoint source master drive net spare distance_um reach_um before_ns after_ns} \t]
 puts $report "Metal fix trial on a copy of the routed layout, timed in the sign-off mode func, derates included, at the slow corner"
-puts $report "The spares change the function: each NAND2 takes both inputs from the old net and inverts it."
+puts $report "The spares change the function: each NAND2 or NOR2 takes both inputs from the old net and inverts it."
 puts $report "um is the spare's distance from its source, reach that of the farthest cluster within\
-    $::env(METAL_FIX_RADIUS) um, whose NAND2s an earlier stage may have taken."
+    $::env(METAL_FIX_RADIUS) um, whose gates an earlier stage may have taken."
 puts $report ""
 puts $report [format "%-14s %-15s %-16s %5s %-18s %6s %6s %8s %8s %8s  %s" unit stage source drive spare um reach \
     before after lost endpoint]
