@@ -27,7 +27,7 @@ UTILIZATION_final_mbist_141 := 57
 
 .PHONY: ci bench place layout handoff signoff early check-floorplan spare-map equivalence-placed ci-own-checks clean
 .PHONY: final-source eco-patch ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
-.PHONY: handoff-revision documents handoff-antenna-base handoff-antenna-final handoff-antenna-bad
+.PHONY: handoff-revision documents grade-snapshot handoff-antenna-base handoff-antenna-final handoff-antenna-bad
 .PHONY: handoff-antenna-base_mbist handoff-antenna-final_mbist handoff-antenna-final_mbist_141
 .PHONY: mbist-source final-mbist-source eco-patch-mbist eco-patch-final-mbist ci-released ci-base_mbist ci-final_mbist
 .PHONY: layout-base_mbist layout-final_mbist signoff-base_mbist signoff-final_mbist released-layouts test-power
@@ -354,7 +354,27 @@ documents:
 	    --final-mbist-141-synth build/synth_final_mbist_141/cac.v --final-mbist-141-placed build/flow/cac_final_mbist_141/placed \
 	    --final-mbist-141-def build/flow/cac_final_mbist_141/final.def \
 	    --final-mbist-141-stages build/flow/cac_final_mbist_141/stages_final.txt
+	python3 scripts/change_note.py --note grade_tapeout --commit $(COMMIT) --out doc/change_note_grade_tapeout.rst \
+	    --before-snapshot $(GRADE_SNAPSHOT) \
+	    --final-mbist-141-run $(RUN) --final-mbist-141-signoff build/signoff/cac_final_mbist_141 \
+	    --final-mbist-141-synth build/synth_final_mbist_141/cac.v --final-mbist-141-placed build/flow/cac_final_mbist_141/placed \
+	    --final-mbist-141-def build/flow/cac_final_mbist_141/final.def \
+	    --final-mbist-141-stages build/flow/cac_final_mbist_141/stages_final.txt
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff-excerpts REVISION=final_mbist_141 SIGNOFF_DIR=build/signoff/cac_final_mbist_141 COMMIT=$(COMMIT)
+
+# Release 1.2's speed grade for the note of release 1.3, whose build replaces
+# that layout. The snapshot is written once from a build of run release-1.2
+# (commit 347dfb1) with its sign-off and stage report, given as RELEASE_BUILD.
+GRADE_SNAPSHOT := doc/handoff/grade_release_1.2.json
+
+grade-snapshot:
+	$(if $(RELEASE_BUILD),,$(error grade-snapshot needs RELEASE_BUILD, the build folder of run release-1.2))
+	python3 scripts/change_note.py --snapshot final_mbist_141 --commit 347dfb1 --out $(GRADE_SNAPSHOT) \
+	    --final-mbist-141-run release-1.2 --final-mbist-141-signoff $(RELEASE_BUILD)/signoff/cac_final_mbist_141 \
+	    --final-mbist-141-synth $(RELEASE_BUILD)/synth_final_mbist_141/cac.v \
+	    --final-mbist-141-placed $(RELEASE_BUILD)/flow/cac_final_mbist_141/placed \
+	    --final-mbist-141-def $(RELEASE_BUILD)/flow/cac_final_mbist_141/final.def \
+	    --final-mbist-141-stages $(RELEASE_BUILD)/flow/cac_final_mbist_141/stages_final.txt
 
 clean:
 	rm -rf build/final build/synth build/synth_final build/flow build/eq build/signoff build/checks \
