@@ -114,11 +114,15 @@ export CAC_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 # Without that repair, the tree's repair is the last before routing, so it
 # and the ECO keep 0.3 ns in hand for what routing adds (cts_repair.tcl,
 # eco.tcl): with 0.1 ns a write-data path that crosses the bank twice routed
-# at -0.04 ns, which the ECO could not win back.
+# at -0.04 ns, which the ECO could not win back. The tree's repair moves
+# registers away from their leaves to make room, so leaves that end up slow
+# get larger buffers or a buffer of their own for the far registers
+# (cts_repair.tcl).
 ifeq ($(FLOW_VARIANT),final_mbist_141)
 export SKIP_INCREMENTAL_REPAIR = 1
 export CAC_ECO_KEEP_RESET_TREES = 1
 export CAC_REPAIR_SETUP_MARGIN = 0.3
+export CAC_LEAF_SLEW = 0.15
 endif
 
 # Stage inputs

@@ -32,6 +32,86 @@ if {[info exists ::env(CAC_REPAIR_SETUP_MARGIN)]} {
 }
 repair_timing_helper
 detailed_placement
+
+# Clock leaves
+# In the speed grade the repair makes room in full rows by moving registers,
+# some across an SRAM row, after their leaves were built. A leaf that then
+# reaches a register over 200 um away from a buffer of drive 2 or 4 gave
+# clock slews up to 0.6 ns at the slow corner, so the driver of every leaf
+# whose slew at a register is over CAC_LEAF_SLEW gets the next larger size,
+# with a margin for the routes' detours round the SRAM rows.
+# The SRAM branch is held by dont_touch and stays as built.
+if {[info exists ::env(CAC_LEAF_SLEW)]} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set resized 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set drivers [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [$net isDoNotTouch]} {
+                continue
+            }
+            set driver_inst [$driver getInst]
+            set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+            if {[lsearch -exact $sizes [[$driver_inst getMaster] getName]] >= 0 && $slew > $::env(CAC_LEAF_SLEW)} {
+                dict set drivers [$driver_inst getName] $driver_inst
+            }
+        }
+        if {![dict size $drivers]} {
+            break
+        }
+        dict for {name driver_inst} $drivers {
+            set size [lsearch -exact $sizes [[$driver_inst getMaster] getName]]
+            if {$size < [llength $sizes] - 1} {
+                replace_cell [get_cells $name] [lindex $sizes $size+1]
+                incr resized
+            }
+        }
+    }
+
+    # A leaf that is still too slow at the largest size has registers on the
+    # far side of an SRAM row. Those beyond 100 um of the leaf buffer get a
+    # buffer of their own at their middle, so only one pin hangs on the long
+    # wire.
+    set split 0
+    dict for {name driver_inst} $drivers {
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+                lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {[llength $far]} {
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+                -location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]] \
+                -buffer_name clock_leaf_split_$split -net_name clock_leaf_split_$split
+            incr split
+        }
+    }
+    detailed_placement
+    puts "Clock leaves: $resized leaf buffers made larger, [dict size $drivers] still over $::env(CAC_LEAF_SLEW) ns\
+        at the largest size, $split of them split"
+}
 check_placement -verbose
 estimate_parasitics -placement
 
