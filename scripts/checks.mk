@@ -178,11 +178,11 @@ sram-lead:
 	@$(MAKE) --no-print-directory -f flow/flow.mk sram-lead REVISION=$(REVISION) SRAM_LEAD_SDC=$(SRAM_LEAD_SDC) \
 	    SRAM_LEAD_REPORT=$(SRAM_LEAD_REPORT) SRAM_LEAD_LOG=$(SRAM_LEAD_LOG)
 
-# Bad input: the same layout with the pixel clock's period cut, by 0.3 ns in
-# the speed grade, whose reads have 0.22 to 0.31 ns to spare, and by 2.5 ns
+# Bad input: the same layout with the pixel clock's period cut, by 1.0 ns in
+# the speed grade, whose reads have 0.56 to 0.70 ns to spare, and by 2.5 ns
 # at 8.51 ns, where they have 1.36 to 2.13 ns. The unchanged constraints must
 # pass first, so that the failure is the period's.
-SRAM_LEAD_BAD_CUT ?= $(if $(filter final_mbist_141,$(REVISION)),0.3,2.5)
+SRAM_LEAD_BAD_CUT ?= $(if $(filter final_mbist_141,$(REVISION)),1.0,2.5)
 SRAM_LEAD_BAD_SDC := $(BAD_DIR)/sram-lead-short.sdc
 SRAM_LEAD_BAD_ARGS := SRAM_LEAD_SDC=$(SRAM_LEAD_BAD_SDC) SRAM_LEAD_REPORT=$(BAD_DIR)/sram-lead-short.txt \
     SRAM_LEAD_LOG=8_sram_lead_short
