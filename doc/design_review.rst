@@ -600,13 +600,15 @@ second reviewer who worked cases through the written section.
        matches nothing.
      - lesser
      - An entry is added only for what the check reports about the spares.
-     - sign-off of the grade (run record signoff-07)
+     - sign-off of the grade (run record signoff-07): the check reports nothing, so no
+       entry
    * - 74
      - No RTL could meet the placed bar while it counted the 512 SRAM capture
        registers, which stand at -0.395 ns before the tree.
      - lesser
      - The bar leaves them out, and ``sram-lead`` judges them after the tree.
-     - placed stage report and ``sram-lead`` of the grade (run record signoff-07)
+     - placed stage report (run record place-07: missed at -0.703 ns on sharpness stage
+       3, listed in ``signoff/pending``) and ``sram-lead`` of the grade
    * - 75
      - One tie-low cell cannot hold a cluster's 33 low inputs under the library's
        fanout limit of 8.
@@ -644,7 +646,9 @@ second reviewer who worked cases through the written section.
      - serious
      - The step report counts the band's registers outside the band and each area's
        rows in use after every step, the ECO included, and the run record gives them.
-     - step report of the grade (run records place-06 and signoff-07)
+     - step report of the grade (run records place-06 and signoff-07): 15 registers
+       leave the band in the tree's repair and none in the ECO, and the clock leaves
+       that they stretch get larger or split buffers
    * - 79
      - The pitch rule covers the middle of a row only. Starting a row at its end and
        stepping at the largest pitch leaves a cell 127.4 um from any cluster where the

@@ -672,10 +672,11 @@ needs 29 cycles. The memory test takes 145.3 us, and a test program waits up to 
 for ``BUSY`` to fall. It tests the arrays at speed only when the chip drives ``clk_pix``
 at 141.0 MHz.
 
-The grade's clock tree is shorter than ``final_mbist``'s: its registers see ``clk_pix``
-1.50 to 1.76 ns after the port at the slow corner, against 1.92 to 2.18 ns, so its pixel
-outputs change about 0.4 ns earlier after the clock edge. The chip must time the grade
-with its own views, not with ``final_mbist``'s.
+The grade's registers see ``clk_pix`` 1.84 to 2.35 ns after the port at the slow corner
+in release 1.3 (run record signoff-07), against 1.92 to 2.18 ns in ``final_mbist`` and
+1.50 to 1.76 ns in release 1.2's layout of the grade, so its outputs do not change at the
+same time after the clock edge as either. The chip must time the grade with its own
+views, not with ``final_mbist``'s or release 1.2's.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -683,10 +684,11 @@ SRAM timing
 At 7.09 ns the SRAM's read into its capture register meets setup only because each
 macro is clocked ahead of its capture registers (specification, section Speed grade
 141 MHz). The kit gives no minimum cycle time for the macro beyond the arcs of its
-Liberty views, so the grade's SRAM timing rests on those arcs alone. In the grade's layout every macro's clock
-leads its capture registers by 0.80 to 0.90 ns, 0.22 to 0.31 ns more than the least that
-its reads need at its own clock slew and output load, and the flow fails a layout whose
-lead falls under that minimum. The chip's clock does not reach these paths, which lie
+Liberty views, so the grade's SRAM timing rests on those arcs alone. In release 1.3's
+layout every macro's clock leads its capture registers by 1.13 to 1.33 ns, 0.56 to
+0.70 ns more than the least that its reads need at its own clock slew and output load
+(run record signoff-07), and the flow fails a layout whose lead falls under that
+minimum. The chip's clock does not reach these paths, which lie
 wholly inside the block.
 
 Power
@@ -707,3 +709,120 @@ at standard cells away from the macros (run record signoff-04).
 
 The views of the grade are in ``build/handoff/cac_final_mbist_141/``, with the same
 files as those of the other revisions (section Views).
+
+Speed grade for tapeout
+-----------------------
+
+Release 1.3 rebuilds ``final_mbist_141`` for the chip's tapeout, with spare cells for a
+fix in metal only and a revision field that such a fix can set (specification, section
+Speed grade for tapeout). Ports, registers, clocks, budgets, latency, outline, pins and
+SRAM places are those of release 1.2, so it drops into the same slot. Release 1.2's
+layout of the grade rebuilds from its commit, 347dfb1.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID`` [7:4] comes from four revision bit cells, ``u_regs.u_revision_bit_4`` to
+``u_regs.u_revision_bit_7``. Each holds a tie-high cell (``u_high``, output ``L_HI``) and
+a tie-low cell (``u_low``, output ``L_LO``) side by side, with exactly one of the two
+outputs wired to the register read multiplexer. The field reads 5, so bits 4 and 6 take
+``u_high`` and bits 5 and 7 take ``u_low``. A metal change sets bit k to the other value
+by moving the read multiplexer's input from one cell's output to its neighbour's, one
+connection per bit. Revision 6, for example, moves bits 4 and 5.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 47 spare clusters, 986 cells named ``spare_<cluster>_<kind>_<n>``,
+placed and fixed before global placement. Every logic cell lies within 120 um of a
+cluster's centre, measured in a straight line. A full cluster has 4 ``sg13g2_inv_1``,
+2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_xor2_1``, two ``sg13g2_buf_4`` (one
+of them for a clock leaf), 2 ``sg13g2_sdfrbpq_1`` and the tie cells that hold their
+inputs. The 12 clusters in the pixel band have no flip-flops. Every input is tied: logic
+inputs, D, SCD, SCE and CLK low, ``RESET_B`` high, with at most eight inputs on a tie
+cell. Outputs are open. The spare map (``spare_map.rst`` beside the routed DEF, written
+by ``make spare-map``) lists every cluster with its centre and every cell with its
+master and place, and ``spares.png`` shows where they stand.
+
+A fix wires a spare gate in by cutting the net in front of the pin to be changed,
+connecting the gate's inputs to the old net (or to the other signals of the new
+function) and its output to the pin, and by moving the gate's unused inputs from the tie
+net only where the function needs it. No cell moves or changes size, so the fix spends
+the routed slack of the path that it joins (table below).
+
+A spare flip-flop takes four connections besides its data:
+
+- Clock. ``CLK`` joins a leaf net of the tree under the clock gate of the stage that it
+  serves, never the SRAM clock branch, and a flip-flop of the register domain joins the
+  ``clk_reg`` tree. A leaf drives at most eight sinks. Where the nearest leaf is full,
+  the cluster's clock buffer is driven from a tree node with a free load and takes the
+  spare flip-flop and one sink moved off the full leaf.
+- Scan. The flip-flop goes into the chain of its clock beside a neighbour: ``SCD`` from
+  the neighbour's ``Q`` and the old successor's ``SCD`` from the spare's ``Q``, so the
+  chain grows by one and the test program's chain length with it. ``SCE`` needs a load on
+  the scan enable tree, whose leaves also drive at most eight, so it takes the
+  cluster's ``sg13g2_buf_4`` in the same way as the clock. Hold on the new chain link is
+  about 0.19 ns at the fast corner less the spare's extra clock delay. The cluster's
+  inverter pairs are the only delay a metal fix has for it.
+- Reset. ``RESET_B`` stays high unless the function needs a reset value, since the reset
+  release nets are built for recovery and kept out of the ECO's repair. A used flop
+  without reset must not make any output unknown after reset.
+- Placement. The pixel band's clusters have no flip-flops, so a fix in the band takes
+  one from the corridor, gap or channel clusters beside it.
+
+What a fix can take
+~~~~~~~~~~~~~~~~~~~
+
+A metal fix spends the routed slack of the path that it joins. The table gives, for
+each stage, the worst path's setup slack at the slow corner and what one spare gate at
+the farthest allowed distance cost on it in the trial of run record eco-01 (a spare
+NAND2 wired into the net before the path's last register, on a copy of the routed
+layout).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Stage
+     - Slack (ns)
+     - Cost of a far spare (ns)
+     - Slack after (ns)
+   * - window, stage 2
+     - +0.422
+     - 0.789
+     - -0.367
+   * - sharpness, stages 3 to 8
+     - +0.538 to +1.258
+     - 0.228 to 0.887
+     - -0.247 (stage 3) to +0.733
+   * - vote, stages 9 and 10
+     - +0.613, +4.508
+     - 0.199, 0.680
+     - +0.413, +3.828
+   * - transfer, stages 11 to 14
+     - +1.057 to +2.199
+     - 0.263 to 0.541
+     - +0.641 to +1.664
+   * - desaturation, stages 15 to 17
+     - +0.837 to +2.970
+     - 0.294 to 0.606
+     - +0.503 to +2.677
+   * - SRAM capture
+     - +0.558
+     - 0.483
+     - +0.074
+   * - line-store write data
+     - +0.360
+     - 0.597
+     - -0.237
+   * - frame control
+     - +0.936, +2.246
+     - 0.327, 0.195
+     - +0.609, +2.051
+
+A fix in window stage 2, sharpness stage 3 or the line-store write data misses setup
+with the farthest spare. There it must use a spare near the path's source or shorten
+the path as it changes it, and it must be timed before it is taken. Vote stage 9 and
+the SRAM capture keep less than the 0.7 ns that a far spare can cost. A fix on the SRAM
+read path also eats into the SRAM lead's margin of 0.56 to 0.70 ns.

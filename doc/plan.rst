@@ -1284,7 +1284,21 @@ lead check included. Release 1.2 left each SRAM only 0.22 ns above its least lea
 the clock tree of the new netlist must still keep every SRAM above it. Violations left
 on the routed database are fixed by the flow's scripted ECO. Sign-off's structure check
 gets an allow entry for the spare cells only where it reports them, because an entry
-that matches nothing fails.
+that matches nothing fails. It reports none, and neither do the equivalence, crossing
+and constraint checks (run record signoff-07).
+
+Two more settings of the grade came out of its first layouts (run record signoff-07).
+Without the repair after global routing, the tree's repair is the last one before
+routing, so it and the ECO keep 0.3 ns of setup in hand instead of 0.1 ns: with
+0.1 ns a write-data path that crosses the bank twice routed at -0.04 ns. The tree's
+repair also makes room in the band's full rows by moving registers, some across an SRAM
+row, after the tree was built for their places. Their leaf wires then ran over 200 um
+and gave clock slews of 0.36 ns at the typical corner, against sign-off's 150 ps. After
+the repair, every leaf whose slew at a register is over 0.15 ns on placement estimates
+gets a larger buffer, and a leaf that stays slow at the largest size gets a second
+buffer beside its registers beyond 100 um. Fixing the registers' places during the
+repair instead, or buffering every clock net over 200 um, broke routing and the SRAM
+lead.
 
 Hand-off
 ~~~~~~~~

@@ -298,3 +298,26 @@ from run release-1.2.
      - 0
      - 682,490
      - :doc:`place-06-grade-causes`
+   * - place-07
+     - ec028a3 to 7863e2a
+     - release 1.3's grade placed four ways against the placed bar: as synthesized,
+       frame control in the column gap, doubled timing weights, with the spares; best
+       -0.703 ns, not met
+     - -0.703
+     -
+     -
+     -
+     -
+     -
+     - :doc:`place-07-grade-placed-bar`
+   * - signoff-07
+     - 7863e2a, 668a1ee
+     - release 1.3's grade signed off: clocks failed on 32 clock pins of leaves whose
+       registers the tree's repair had moved; fixed by larger and split leaf buffers
+     - +0.358
+     - 0.00
+     - +0.030
+     - 1 track
+     - 0
+     - 697,414
+     - :doc:`signoff-07-grade-clock-leaves`
