@@ -321,3 +321,14 @@ from run release-1.2.
      - 0
      - 697,414
      - :doc:`signoff-07-grade-clock-leaves`
+   * - eco-01
+     - 668a1ee
+     - metal fix trial on a copy of release 1.3's routed grade: a far spare NAND2 in each
+       stage's worst path; three stages cannot take it; frozen base layers pass
+     - -0.367
+     -
+     -
+     -
+     - 0
+     - 697,414
+     - :doc:`eco-01-metal-fix-cost`
