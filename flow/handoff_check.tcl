@@ -32,13 +32,15 @@ puts "cac.v: [dict size $ports] ports, [llength [get_cells *]] cells, $diodes an
 
 # Mode constraints
 # check_setup may show only what a mode means to leave open: the reset ports,
-# which carry a bound of their own in place of an input delay, and in func the
-# register write bits that no register reads and the scan inputs of the
-# chains' first registers.
+# which carry a bound of their own in place of an input delay, the clock pins
+# of the speed grade's spare flip-flops, which are tied low until a metal fix
+# wires one in, and in func the register write bits that no register reads and
+# the scan inputs of the chains' first registers.
 if {[info exists ::env(SDC_FILE)]} {
     set mode [regsub {^cac_(.*)\.sdc$} [file tail $::env(SDC_FILE)] {\1}]
     set intended {
         "input ports missing set_input_delay" {^rst_(pix|reg)_n$}
+        "unclocked register/latch pins" {^spare_\d+_flop_\d+/CLK$}
     }
     if {$mode eq "func"} {
         lappend intended "unconstrained endpoints" {^reg_wdata\[(2[1-35-9]|3[01])\]$|/SCD$}
