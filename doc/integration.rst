@@ -694,18 +694,19 @@ wholly inside the block.
 Power
 ~~~~~
 
-Sign-off's power analysis gives 53.2 mW on the workload and 41.0 mW on the memory test
-at the typical corner (run release-1.2). It undercounts the SRAMs, because it weights
+Sign-off's power analysis gives 58.1 mW on the workload and 44.1 mW on the memory test
+at the typical corner (run release-1.3). It undercounts the SRAMs, because it weights
 each access energy of a macro's clock pin by the product of the enables' static
 probabilities as if they were independent, while the macro's enable is high exactly when
 a read or write is. From the bench's access counts and the Liberty's 68.9 pJ a read and
-80.0 pJ a write, the eight SRAMs take 24.7 mW on the workload (2.47 accesses a cycle)
-and 42.0 mW during the memory test (4 a cycle), against 7.7 mW and 20.6 mW in sign-off's
-figures. Budget with the count figures: about 70 mW for the block on the workload and
-about 62 mW during the memory test, at the typical corner. The static IR drop (section Power),
-0.13% and 0.15% of VDD in the two runs, comes out the same with the counted SRAM current,
-and with all eight macros as busy as the memory test's four, because the worst drop lies
-at standard cells away from the macros (run record signoff-04).
+80.0 pJ a write, the eight SRAMs take 24.75 mW on the workload (2.47 accesses a cycle)
+and 42.0 mW during the memory test (4 a cycle), against 7.7 mW and 20.7 mW in sign-off's
+figures. Budget with the count figures: about 75 mW for the block on the workload and
+about 65 mW during the memory test, at the typical corner. The static IR drop (section
+Power), 0.14% and 0.12% of VDD in the two runs, comes out the same with the counted SRAM
+current, and with all eight macros as busy as the memory test's four, because the worst
+drop lies at standard cells away from the macros (run release-1.3, as in run record
+signoff-04 for release 1.2).
 
 The views of the grade are in ``build/handoff/cac_final_mbist_141/``, with the same
 files as those of the other revisions (section Views).
@@ -743,7 +744,13 @@ inputs. The 12 clusters in the pixel band have no flip-flops. Every input is tie
 inputs, D, SCD, SCE and CLK low, ``RESET_B`` high, with at most eight inputs on a tie
 cell. Outputs are open. The spare map (``spare_map.rst`` beside the routed DEF, written
 by ``make spare-map``) lists every cluster with its centre and every cell with its
-master and place, and ``spares.png`` shows where they stand.
+master and place, and ``spares.png`` shows where they stand:
+
+.. image:: images/grade_spares.png
+   :width: 600
+   :alt: the grade's spare clusters, one row along each area: the west corridor, the
+         column gap, both channels, the pixel band and the east strip
+
 
 A fix wires a spare gate in by cutting the net in front of the pin to be changed,
 connecting the gate's inputs to the old net (or to the other signals of the new

@@ -1022,8 +1022,9 @@ Floorplan of the speed grade
 
 No pin, macro or outline changes, and the grade's netlist fills the same area as
 ``final_mbist``'s: 56.6% by the plan's definition in the trial synthesis, so the
-floorplan check holds it to the same band of 55% to 59%. The routed grade (run
-release-1.2) keeps the floorplan of every revision:
+floorplan check holds it to the same band of 55% to 59%, and release 1.3's netlist
+fills 57.5% with the spare cells counted apart. The routed grade of release 1.3 (run
+release-1.3) keeps the floorplan of every revision:
 
 .. image:: images/layout_final_mbist_141.png
    :width: 600
