@@ -1,0 +1,121 @@
+release-1.3: the speed grade's tapeout database
+===============================================
+
+Release 1.3 rebuilds ``final_mbist_141`` for the chip's tapeout (specification, section
+Speed grade for tapeout). Its patch takes the four RTL moves of run place-05 and builds
+the ``ID`` register's revision field from four revision bit cells, synthesis keeps every
+tie cell that the RTL places, and the layout holds 47 spare clusters (986 cells) that
+are placed before global placement, with every logic cell within 120 um of one. The
+grade's flow skips the repair after global routing and keeps the reset release nets
+out of the ECO's repair (run record place-06), keeps 0.3 ns of setup in hand in the
+tree's repair and the ECO, and mends the clock leaves that the tree's repair stretches
+(run record signoff-07). The released revisions' layouts are untouched.
+
+The run
+-------
+
+``make -j2 signoff handoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+671b3bc with an empty build folder and an empty HOME. Its grade's routed DEF came out
+byte for byte as that of run signoff-07's last layout (r14). The sign-off of base,
+final, base_mbist and the grade passed, and then the hand-off check of the grade failed
+on its spare flip-flops, whose clocks are tied low::
+
+    check_func: FAIL: func: unclocked register/latch pins
+    check_shift: FAIL: shift: unclocked register/latch pins
+
+make stopped there, before the sign-off of ``final_mbist``. Commit e7e5587 lets the
+hand-off check pass the spare flip-flops' clock pins by their names and changes nothing
+else that the build reads. With it, ``make signoff-final_mbist SIGNOFF_FLAGS=--record``
+and ``make handoff`` ran on the same build, and ``signoff run --release`` on each
+revision. So the layouts and sign-off of base, final, base_mbist and the grade are those
+of 671b3bc, and final_mbist's sign-off and every hand-off view and check are those of
+e7e5587, whose flow, RTL and configurations are the same.
+
+The four released revisions' routed DEFs came out byte for byte as released::
+
+    build/flow/cac/final.def: OK
+    build/flow/cac_final/final.def: OK
+    build/flow/cac_mbist/final.def: OK
+    build/flow/cac_final_mbist/final.def: OK
+
+and each comparison fails on a copy of its DEF with one changed coordinate, as it must.
+Sign-off::
+
+    SIGNOFF PASS cac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cac_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS cac_mbist: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS cac_final_mbist: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS cac_final_mbist_141: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The recorded figures of the four released revisions are unchanged, and the grade's were
+recorded anew in ``runs/signoff.csv``. Release bars (``signoff run --release``)::
+
+    SIGNOFF PASS cac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cac_final: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cac_final_mbist_141: 31 passed; not applicable: rebuilt, levels, faults
+
+The grade's own checks passed (seven), and the SRAM lead check's bad input, the period
+cut by 1.0 ns, fails as it must.
+
+The speed grade
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.2 (run release-1.2)
+     - release 1.3
+   * - setup, func, slow (sign-off)
+     - +0.216 ns, SRAM read
+     - +0.358 ns, frame control column to a line store's write clock gate
+   * - hold, fast
+     - +0.069 ns
+     - +0.030 ns
+   * - recovery and removal, func
+     - +1.29 ns, +0.27 ns
+     - +1.654 ns, +1.098 ns
+   * - shift, slow (reset bound 7.0 ns)
+     - +1.137 ns
+     - +1.790 ns
+   * - SRAM lead over the capture registers after the ECO
+     - 0.80 to 0.90 ns, 0.218 to 0.313 ns over the least lead
+     - 1.13 to 1.33 ns, 0.564 to 0.701 ns over the least lead
+   * - clock tree, registers after the port, slow
+     - 1.50 to 1.76 ns
+     - 1.84 to 2.35 ns
+   * - logic cells synthesized
+     - 30,372
+     - 30,894, and 986 spare cells in the layout
+   * - utilization of the scan netlist
+     - 56.6%
+     - 57.45%, spare cells apart
+   * - routed wire
+     - 2.53 m
+     - 2.90 m
+   * - placed bar (before repair)
+     - -3.223 ns
+     - -0.703 ns, missed (run record place-07)
+   * - power, workload and memory test, typical
+     - 53.2 mW, 41.0 mW
+     - 58.1 mW, 44.1 mW
+   * - IR drop, workload
+     - VDD 0.132%, VSS 0.069%
+     - VDD 0.142%, VSS 0.086%
+   * - IR drop, memory test
+     - VDD 0.149%, VSS 0.096%
+     - VDD 0.121%, VSS 0.117%
+
+With the SRAMs topped up to their access counts (``make sram-power``) the runs took
+75.2 mW on the workload and 107.4 mW as the memory test's bound with all eight macros
+busy, and the worst drop stayed where it was, VDD 0.142% and 0.121%, VSS 0.086% and
+0.117%. The SRAMs take 24.75 mW on the workload and 41.98 mW in the memory test by their
+access counts, as before.
+
+The metal fix trial (``make metal-fix-trial``) gave the figures of run record eco-01
+again: window stage 2, sharpness stage 3 and the line-store write data cannot take a
+far spare gate, and the frozen check held the trial's base layers to the grade's.
+
+Not run: the kit's global density deck (as in every release), a clean run of e7e5587
+from its first stage, which would take over two hours; its sign-off inputs equal
+671b3bc's.
