@@ -546,7 +546,7 @@ Speed grade for tapeout
 
 The plan of release 1.3 (specification, section Speed grade for tapeout) was reviewed
 twice: rows 69 to 75 are the findings of the plan's review, and rows 76 to 87 those of a
-second reviewer who worked cases through the written section.
+second review, which worked cases through the written section.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +686,9 @@ second reviewer who worked cases through the written section.
      - lesser
      - Each check is run on the grade with the spares present, and any entry that one
        needs is written with its reason.
-     - CI of the grade, and its sign-off (run record signoff-07)
+     - CI of the grade and its sign-off report nothing on the spares (run records
+       signoff-07 and release-1.3); the hand-off check took the spare flip-flops' clock
+       pins as unclocked and now passes them by name (run record release-1.3)
    * - 84
      - The spare distance check was not limited to the grade, and the other revisions
        have no clusters.
