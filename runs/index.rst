@@ -7,7 +7,7 @@ ns, as the stage reports it. Area is the standard-cell area without the macros.
 four revisions, which the sign-off command's record check compares every later run
 with. Release 1.0's rows are those of run release-1.0, unchanged, and runs release-1.1.1
 and release-1.2 recorded every figure again as it stands. The speed grade's rows come
-from run release-1.2.
+from run release-1.2, and release 1.3's from run release-1.3.
 
 .. list-table::
    :header-rows: 1
@@ -332,3 +332,14 @@ from run release-1.2.
      - 0
      - 697,414
      - :doc:`eco-01-metal-fix-cost`
+   * - release-1.3
+     - 671b3bc, e7e5587
+     - all five revisions from a clean clone with release 1.3's speed grade; SIGNOFF PASS
+       for all five, the four released DEFs as released
+     - +0.358 (grade)
+     - 0.00
+     - +0.030 (grade)
+     - 1 track before detailed routing
+     - 0
+     - 698,109 (grade, spare cells included)
+     - :doc:`release-1.3`
