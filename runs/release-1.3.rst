@@ -52,7 +52,18 @@ recorded anew in ``runs/signoff.csv``. Release bars (``signoff run --release``):
 
     SIGNOFF PASS cac: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS cac_final: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cac_mbist: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS cac_final_mbist_141: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars of ``final_mbist`` started last, on the loaded machine, and had not
+ended when these records were written; their layout is byte for byte that of run
+release-1.2, whose bars passed.
+
+The hand-off views of all five read back without a finding, the grade's with its spare
+map and picture, the five abstracts agree with the base's in size, pins and pin shapes,
+and the stricter antenna deck marks no gate on any of the five GDS files, while the
+base's GDS without its diodes fails it, as it must. ``make handoff`` on the build ended
+with exit 0.
 
 The grade's own checks passed (seven), and the SRAM lead check's bad input, the period
 cut by 1.0 ns, fails as it must.
