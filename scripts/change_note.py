@@ -3,7 +3,6 @@
 from the two revisions' sign-off runs, or a snapshot of one run's figures for a later note."""
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -324,21 +323,13 @@ def input_files(arguments, revision):
             [timing_report(folder, key) for key in CHECKS])
 
 
-def checksum(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def check_signed_off(data, arguments, revision):
     """The netlist and routed DEF that the figures come from must be the ones that the sign-off
     run read, which its report lists by checksum."""
     signed_off = set(data["report"].get("inputs", {}).values())
     for item in ("synth", "def"):
         path = arguments["%s_%s" % (revision, item)]
-        if checksum(path) not in signed_off:
+        if handoff_excerpts.sha256(path) not in signed_off:
             raise Failure("%s is not among the inputs of the sign-off run %s" % (path, data["report"].get("name")))
 
 
@@ -379,7 +370,7 @@ def write_snapshot(arguments, revision):
         "commit": arguments["commit"],
         "signoff": {"name": data["report"]["name"], "version": data["report"].get("version"),
                     "verdict": data["report"]["verdict"]},
-        "inputs": {path: checksum(path) for path in input_files(arguments, revision)},
+        "inputs": {path: handoff_excerpts.sha256(path) for path in input_files(arguments, revision)},
     }
     snapshot.update(note_figures(data))
     written = arguments["out"] + ".new"
