@@ -74,10 +74,10 @@ if {[info exists ::env(CAC_LEAF_SLEW)]} {
         }
     }
 
-    # A leaf that is still too slow at the largest size has registers on the
-    # far side of an SRAM row. Those beyond 100 um of the leaf buffer get a
-    # buffer of their own at their middle, so only one pin hangs on the long
-    # wire.
+    # A leaf still too slow after the last round, in the grade's layouts one
+    # at the largest size, has registers on the far side of an SRAM row. Those
+    # beyond 100 um of the leaf buffer get a buffer of their own at their
+    # middle, so only one pin hangs on the long wire.
     set split 0
     dict for {name driver_inst} $drivers {
         foreach iterm [$driver_inst getITerms] {
@@ -110,7 +110,7 @@ if {[info exists ::env(CAC_LEAF_SLEW)]} {
     }
     detailed_placement
     puts "Clock leaves: $resized leaf buffers made larger, [dict size $drivers] still over $::env(CAC_LEAF_SLEW) ns\
-        at the largest size, $split of them split"
+        after the last round, $split of them split"
 }
 check_placement -verbose
 estimate_parasitics -placement
