@@ -8,28 +8,9 @@ if {[info exists ::env(CAC_REPAIR_SETUP_MARGIN)]} {
 }
 
 # Parasitics by corner
-# The repairs time the extracted wires of the finish stage. Extraction
-# gives the kit's nominal values, and sign-off times the slow corner at
-# 1.12 times their capacitance and the fast corner at 0.88 times. Every
-# capacitance and resistance of the file is scaled for each corner, as in
-# rc_corners.tcl.
-proc scale_spef {source target scale} {
-    set input [open $source]
-    set output [open $target w]
-    set section ""
-    while {[gets $input line] >= 0} {
-        if {[regexp {^(\*\S+)} $line -> section]} {
-            if {$section eq "*D_NET" && [regexp {^(\S+\s+\S+\s+)(\S+)(.*)$} $line -> head value tail]} {
-                set line $head[expr {$value * $scale}]$tail
-            }
-        } elseif {$section in {*CAP *RES} && [regexp {^(\S+\s.*\s)(\S+)\s*$} $line -> head value]} {
-            set line $head[expr {$value * $scale}]
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-}
+# The repairs time the extracted wires of the finish stage, scaled for each
+# corner by scale_spef.tcl.
+source [file join [file dirname [info script]] scale_spef.tcl]
 
 proc read_corner_parasitics {spef} {
     foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -229,47 +210,15 @@ set fill_output [open $fill_file w]
 puts $fill_output $fill_rules
 close $fill_output
 
-# The die is filled, not only the core: without the margin Metal1 and Metal4
-# stayed under the kit's global density and three windows of Metal2 in the
-# east under its local one. A band of 2 um along the die's edge stays free,
-# because the abstract shows the layout as drawn there and the chip's wires
-# reach the pins through it.
+# Metal fill (die_fill.tcl), and its shapes counted by layer
+source [file join [file dirname [info script]] die_fill.tcl]
+set removed [fill_die $block $fill_file]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set edge_band 2.0
-density_fill -rules $fill_file -area [list \
-    [expr {double([$die xMin]) / $dbu + $edge_band}] [expr {double([$die yMin]) / $dbu + $edge_band}] \
-    [expr {double([$die xMax]) / $dbu - $edge_band}] [expr {double([$die yMax]) / $dbu - $edge_band}]]
-
-# The SRAMs' abstract has no Metal5, so the fill covers them on that layer.
-# Every fill shape within 1 um of a macro is taken out again.
-set keep_out [expr {round(1.0 * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
-            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
-    }
-}
 set fill_count [dict create]
 set fill_area [dict create]
-set removed 0
 foreach fill [$block getFills] {
     set rect [$fill getRect]
-    set inside 0
-    foreach box $macro_boxes {
-        lassign $box x1 y1 x2 y2
-        if {[$rect xMax] > $x1 && [$rect xMin] < $x2 && [$rect yMax] > $y1 && [$rect yMin] < $y2} {
-            set inside 1
-            break
-        }
-    }
-    if {$inside} {
-        odb::dbFill_destroy $fill
-        incr removed
-        continue
-    }
     set layer [[$fill getTechLayer] getName]
     dict incr fill_count $layer
     set area [expr {double([$rect dx]) * [$rect dy] / $dbu / $dbu}]

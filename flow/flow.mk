@@ -76,7 +76,7 @@ eco: finish
 final: eco
 
 # ECO on the finished design; it writes 7_eco.odb and 7_eco.v beside the DEF.
-$(RESULTS)/7_eco.def: $(RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/buffer_loads.tcl \
+$(RESULTS)/7_eco.def: $(RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/scale_spef.tcl $(ROOT)/flow/die_fill.tcl $(ROOT)/flow/buffer_loads.tcl \
   $(ROOT)/flow/sram_clock.tcl $(ROOT)/flow/clock_report.tcl
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 

@@ -248,38 +248,9 @@ close $route_lines
 # Metal fill again
 # The ECO's own rules file, cut to the block's layers, is used again with the
 # same area and the same keep-out round the SRAMs.
-set die [$block getDieArea]
-set edge_band 2.0
-density_fill -rules $trial/7_eco_fill.json -area [list \
-    [expr {double([$die xMin]) / $dbu + $edge_band}] [expr {double([$die yMin]) / $dbu + $edge_band}] \
-    [expr {double([$die xMax]) / $dbu - $edge_band}] [expr {double([$die yMax]) / $dbu - $edge_band}]]
-
-set keep_out [expr {round(1.0 * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
-            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
-    }
-}
-set fill_count 0
-foreach fill [$block getFills] {
-    set rect [$fill getRect]
-    set inside 0
-    foreach box $macro_boxes {
-        lassign $box x1 y1 x2 y2
-        if {[$rect xMax] > $x1 && [$rect xMin] < $x2 && [$rect yMax] > $y1 && [$rect yMin] < $y2} {
-            set inside 1
-            break
-        }
-    }
-    if {$inside} {
-        odb::dbFill_destroy $fill
-    } else {
-        incr fill_count
-    }
-}
+source [file join [file dirname [info script]] die_fill.tcl]
+fill_die $block $trial/7_eco_fill.json
+set fill_count [llength [$block getFills]]
 puts "Metal fix: $fill_count fill shapes put back, against [llength $fills] before"
 
 # Results
@@ -290,25 +261,8 @@ write_def $trial/trial.def
 write_verilog -remove_cells [find_physical_only_masters] $trial/trial.v
 
 # Extraction by corner
-# Scaled as the ECO scales its own: every capacitance and resistance at 1.12
-# for the slow corner and 0.88 for the fast one.
-proc scale_spef {source target scale} {
-    set input [open $source]
-    set output [open $target w]
-    set section ""
-    while {[gets $input line] >= 0} {
-        if {[regexp {^(\*\S+)} $line -> section]} {
-            if {$section eq "*D_NET" && [regexp {^(\S+\s+\S+\s+)(\S+)(.*)$} $line -> head value tail]} {
-                set line $head[expr {$value * $scale}]$tail
-            }
-        } elseif {$section in {*CAP *RES} && [regexp {^(\S+\s.*\s)(\S+)\s*$} $line -> head value]} {
-            set line $head[expr {$value * $scale}]
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-}
+# Scaled as the ECO scales its own (scale_spef.tcl).
+source [file join [file dirname [info script]] scale_spef.tcl]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
