@@ -1,5 +1,5 @@
 # Tool commands for the block cac, included by the project's Makefile.
-# Targets: synth, equivalence (also eqcheck).
+# Targets: synth, equivalence (also eqcheck), equivalence-bad.
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../revision.mk
 
@@ -56,6 +56,29 @@ eqcheck: $(EQ_NETLIST)
 	    tools/eqcheck.sh $(TOP) $(EQ_NETLIST) $(abspath $(EQ_DIR))/$(EQ_NAME) \
 	    $(SYNTH_STAGES) $(EQ_WALL_S) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) -- $(RTL_FILES) \
 	    $(if $(WINDOW_WIDTH),-G WINDOW_WIDTH=$(WINDOW_WIDTH))
+
+# The same comparison on a copy of the netlist in which the first synthesized
+# NAND2 is a NOR2, which has the same pins. Only a difference found passes.
+EQ_BAD_DIR := build/eq/$(BUILD_NAME)_bad
+EQ_BAD_NETLIST := $(EQ_BAD_DIR)/$(EQ_NAME)_nor.v
+
+.PHONY: equivalence-bad
+equivalence-bad: $(EQ_NETLIST)
+	rm -rf $(EQ_BAD_DIR)
+	mkdir -p $(EQ_BAD_DIR)
+	sed '0,/^ sg13g2_nand2_1 _/s// sg13g2_nor2_1 _/' $(EQ_NETLIST) > $(EQ_BAD_NETLIST)
+	@test "$$(diff $(EQ_NETLIST) $(EQ_BAD_NETLIST) | grep -c '^>')" = 1 || \
+	    { echo "equivalence-bad: no NAND2 to change in $(EQ_NETLIST)"; exit 1; }
+	@status=0; EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
+	    tools/eqcheck.sh $(TOP) $(EQ_BAD_NETLIST) $(abspath $(EQ_BAD_DIR))/run \
+	    $(SYNTH_STAGES) $(EQ_WALL_S) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) -- $(RTL_FILES) \
+	    $(if $(WINDOW_WIDTH),-G WINDOW_WIDTH=$(WINDOW_WIDTH)) > $(EQ_BAD_DIR)/run.out 2>&1 || status=$$?; \
+	cat $(EQ_BAD_DIR)/run.out; \
+	verdict=$$(grep -o 'Verdict: .*' $(EQ_BAD_DIR)/run.out | head -1); \
+	case "$$status:$$verdict" in \
+	    "1:Verdict: NOT-EQUIVALENT (exit 1)"*) echo "equivalence-bad: the changed netlist fails as it must: $$verdict";; \
+	    *) echo "equivalence-bad: no difference found (exit $$status): $${verdict:-no verdict}"; exit 1;; \
+	esac
 
 # Base and final cac_vote, on the choice outputs
 VOTE_DIR := build/eq/vote
