@@ -25,7 +25,7 @@ UTILIZATION_base_mbist := 53
 UTILIZATION_final_mbist := 57
 UTILIZATION_final_mbist_141 := 57
 
-.PHONY: ci bench place layout handoff signoff early check-floorplan spare-map equivalence-placed ci-own-checks clean
+.PHONY: ci bench place layout handoff signoff early check-floorplan spare-map equivalence-placed equivalence-routed ci-own-checks clean
 .PHONY: final-source eco-patch ci-revision layout-base layout-final signoff-base signoff-final signoff-revision
 .PHONY: handoff-revision documents grade-snapshot handoff-antenna-base handoff-antenna-final handoff-antenna-bad
 .PHONY: handoff-antenna-base_mbist handoff-antenna-final_mbist handoff-antenna-final_mbist_141
@@ -172,6 +172,14 @@ signoff-revision: layout check-floorplan
 	signoff run $(SIGNOFF_CONFIG) -j 7 --out build/signoff/$(BUILD_NAME) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory sram-lead-bad
+	$(MAKE) --no-print-directory equivalence-routed
+
+# The routed netlist against the RTL, in the equivalence checker: the sign-off
+# command's own comparison leaves some compare points to random simulation.
+# A copy with one gate changed must fail.
+equivalence-routed: layout
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) --no-print-directory equivalence-bad EQ_NETLIST=$(LAYOUT_DIR)/final.v
 
 # The whole sign-off from a clean checkout, all four revisions. With make -j 2
 # two layouts and then two sign-off runs go side by side. The other revisions'
