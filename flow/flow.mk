@@ -84,12 +84,15 @@ $(RESULTS)/7_eco.def: $(RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/s
 # its LEF files from the DEF's folder, and without them the vias are lost.
 ORFS_VALUE = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 
-$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def
+# The stream's dates are then set to zero, so that a rebuild of the same layout
+# gives the same file.
+$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.def $(ROOT)/scripts/gds_dates.py
 	KLAYOUT_CMD=klayout GDS_ALLOW_EMPTY='$(call ORFS_VALUE,GDS_ALLOW_EMPTY)' \
 	$(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=cac -rd in_def=$< \
 	    -rd in_files="$(call ORFS_VALUE,GDSOAS_FILES)" -rd seal_file="" -rd out_file=$@ \
 	    -rd tech_file=$(OBJECTS)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/7_eco_stream.log 2>&1
+	python3 $(ROOT)/scripts/gds_dates.py $@
 
 # Layout for sign-off, and a picture of it
 $(OUT)/final.def: $(RESULTS)/7_eco.def
