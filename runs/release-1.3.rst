@@ -127,6 +127,82 @@ The metal fix trial (``make metal-fix-trial``) gave the figures of run record ec
 again: window stage 2, sharpness stage 3 and the line-store write data cannot take a
 far spare gate, and the frozen check held the trial's base layers to the grade's.
 
-Not run: the kit's global density deck (as in every release), a clean run of e7e5587
-from its first stage, which would take over two hours; its sign-off inputs equal
-671b3bc's.
+The clean run of e7e5587
+------------------------
+
+``make -j2 signoff handoff SIGNOFF_FLAGS=--record`` then ran on a fresh clone of the
+release commit e7e5587, with an empty build folder and an empty HOME, from its first
+stage, and ended with exit 0 after 146 minutes. ``signoff run --release`` of all five
+revisions, side by side at three threads each, ended 53 minutes later. Sign-off::
+
+    SIGNOFF PASS cac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cac_final: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS cac_mbist: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS cac_final_mbist_141: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS cac_final_mbist: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release bars::
+
+    SIGNOFF PASS cac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cac_final: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cac_mbist: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cac_final_mbist: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cac_final_mbist_141: 31 passed; not applicable: rebuilt, levels, faults
+
+All five routed DEFs came out byte for byte as in the first part of this run, the
+grade's included (SHA-256 ``3d3641f3b0a2f155...``), and the four released ones passed
+their release checksums, each comparison failing on its changed copy. The figures that
+``--record`` wrote into ``runs/signoff.csv`` are byte for byte those above. Every
+revision's hand-off views read back without a finding, the abstracts agree with the
+base's, the stricter antenna deck marks no gate on the five GDS files and fails on the
+base's GDS without its diodes, the own checks passed (six in base, seven in each other
+revision), and every bad input that ``make signoff`` and ``make handoff`` run failed as
+it must. The metal-fix trial gave the same table.
+
+``make documents RUN=release-1.3 COMMIT=e7e5587`` on this build wrote the five change
+notes byte for byte as committed. The report excerpts (``doc/handoff/``) differ from
+those of the first part in two checksums only, now those of this run:
+
+* Each GDS file carries the date on which it was written, in its library header and
+  in every cell's header. Read record by record, the five GDS files of the two builds
+  differ in those records alone (one library header and 215 to 217 cell headers each).
+* The spare map's first line names the DEF that it was made from by its full path, and
+  the two clones stood in different folders.
+
+So the views rebuild byte for byte, but for the GDS files' dates and the spare map's
+path. Both are mended after the release: the flow sets the stream's dates to zero
+(commit e9a3a0a; the grade's GDS of both builds then gives one file), and the spare map
+names its DEF from the checkout's root (9e9aeee). On the build of the clean run, the
+grade's GDS streamed again with e9a3a0a's flow was byte for byte the earlier file with
+its dates set to zero, and ``signoff run --only drc,lvs`` passed on it (DRC 3 of 3
+items, LVS 10 of 10). Release 1.3 itself, commit e7e5587, still writes dated GDS
+files.
+
+Routed netlists against the RTL
+-------------------------------
+
+The sign-off command's comparison of each routed netlist with its RTL (``rtl``) passed,
+but its notes say that it leaves some compare points to 20,000 random cycles instead of
+a proof, and how many changes from run to run (points left to simulation, of all)::
+
+    revision          first part        clean run
+    base               82 of 16,786     519 of 16,786
+    final             106 of 17,640     544 of 17,640
+    base_mbist         80 of 17,797      80 of 17,797
+    final_mbist       547 of 18,651     105 of 18,651
+    final_mbist_141   105 of 18,783     105 of 18,783
+
+In base's clean run they are registers of the sharpness stage (385) and of the
+transfer's low-pass and products (134), which the comparison lists as undecided.
+
+After the clean run the equivalence checker compared each revision's routed netlist
+(``build/flow/<revision>/final.v``) with its RTL, in functional mode (``scan_en`` held at
+0, the scan outputs left out, the eight SRAMs compared at their pins), on the build of
+this run with commit a6003ea's targets. All five gave::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+each within a minute, and each copy with its first synthesized NAND2 made a NOR2 gave
+NOT-EQUIVALENT, as it must. ``make signoff`` runs both from commit a6003ea on.
+
+Not run: the kit's global density deck (as in every release).
