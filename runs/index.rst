@@ -337,7 +337,7 @@ from run release-1.2, and release 1.3's from run release-1.3.
      - all five revisions from a clean clone with release 1.3's speed grade, then a clean
        run of e7e5587 from its first stage with the same five DEFs; SIGNOFF PASS and
        release bars for all five, the four released DEFs as released; routed netlists
-       proven equal to the RTL
+       proven equal to the RTL; the grade again at 1c8a964, SIGNOFF PASS, same DEF
      - +0.358 (grade)
      - 0.00
      - +0.030 (grade)

@@ -205,4 +205,26 @@ this run with commit a6003ea's targets. All five gave::
 each within a minute, and each copy with its first synthesized NAND2 made a NOR2 gave
 NOT-EQUIVALENT, as it must. ``make signoff`` runs both from commit a6003ea on.
 
-Not run: the kit's global density deck (as in every release).
+The grade at 1c8a964
+--------------------
+
+To run the commits after the release through the flow, ``make -j2
+signoff-final_mbist_141`` and ``make handoff-revision REVISION=final_mbist_141`` ran on
+a fresh clone of 1c8a964 with an empty build folder and an empty HOME (59 minutes).
+They lay out base and the grade, sign the grade off, run its own checks, the proof of
+its routed netlist, its power runs and the metal-fix trial, and write and read back
+its views. The other four revisions were not signed off at this commit.
+
+* The routed DEFs of base and the grade are byte for byte those of the clean run.
+* The GDS files of both are byte for byte the clean run's with the dates set to zero.
+* ``SIGNOFF PASS cac_final_mbist_141: 31 passed; not applicable: rebuilt, levels,
+  faults``, with the record check comparing every figure with ``runs/signoff.csv``.
+* Seven own checks passed, and the lead check's bad input failed. The routed netlist
+  was proven EQUIVALENT, and its changed copy gave NOT-EQUIVALENT.
+* The metal-fix trial wrote the same table. The views read back without a finding,
+  and both bad inputs failed. Every view but the GDS (dates) and the spare map (its
+  first line, now ``build/flow/cac_final_mbist_141/final.def``) is byte for byte the
+  clean run's.
+
+Not run: the kit's global density deck (as in every release), and the sign-off of base,
+final, base_mbist and final_mbist at 1c8a964.
