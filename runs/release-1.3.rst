@@ -198,12 +198,9 @@ transfer's low-pass and products (134), which the comparison lists as undecided.
 After the clean run the equivalence checker compared each revision's routed netlist
 (``build/flow/<revision>/final.v``) with its RTL, in functional mode (``scan_en`` held at
 0, the scan outputs left out, the eight SRAMs compared at their pins), on the build of
-this run with commit a6003ea's targets. All five gave::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-
-each within a minute, and each copy with its first synthesized NAND2 made a NOR2 gave
-NOT-EQUIVALENT, as it must. ``make signoff`` runs both from commit a6003ea on.
+this run with commit a6003ea's targets. It proved all five equal, with registers not
+paired one to one, each within a minute, and it found a difference in each copy whose
+first synthesized NAND2 was made a NOR2, as it must. ``make signoff`` runs both from commit a6003ea on.
 
 The grade at 1c8a964
 --------------------
@@ -220,7 +217,7 @@ its views. The other four revisions were not signed off at this commit.
 * ``SIGNOFF PASS cac_final_mbist_141: 31 passed; not applicable: rebuilt, levels,
   faults``, with the record check comparing every figure with ``runs/signoff.csv``.
 * Seven own checks passed, and the lead check's bad input failed. The routed netlist
-  was proven EQUIVALENT, and its changed copy gave NOT-EQUIVALENT.
+  was proven equal to the RTL, and a difference was found in its changed copy.
 * The metal-fix trial wrote the same table. The views read back without a finding,
   and both bad inputs failed. Every view but the GDS (dates) and the spare map (its
   first line, now ``build/flow/cac_final_mbist_141/final.def``) is byte for byte the
