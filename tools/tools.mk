@@ -51,11 +51,14 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_PARTS) tools/gatesyn.tcl tools/tools.mk
 
 # eqcheck refuses paths through a link and inputs in its working folder, so
 # the run goes into the real folder behind build/, with its inputs in in/.
+# $(call eq_run,NETLIST,FOLDER)
+eq_run = EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
+	tools/eqcheck.sh $(TOP) $(1) $(2) \
+	$(SYNTH_STAGES) $(EQ_WALL_S) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) -- $(RTL_FILES) \
+	$(if $(WINDOW_WIDTH),-G WINDOW_WIDTH=$(WINDOW_WIDTH))
+
 eqcheck: $(EQ_NETLIST)
-	EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
-	    tools/eqcheck.sh $(TOP) $(EQ_NETLIST) $(abspath $(EQ_DIR))/$(EQ_NAME) \
-	    $(SYNTH_STAGES) $(EQ_WALL_S) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) -- $(RTL_FILES) \
-	    $(if $(WINDOW_WIDTH),-G WINDOW_WIDTH=$(WINDOW_WIDTH))
+	$(call eq_run,$(EQ_NETLIST),$(abspath $(EQ_DIR))/$(EQ_NAME))
 
 # The same comparison on a copy of the netlist in which the first synthesized
 # NAND2 is a NOR2, which has the same pins. Only a difference found passes.
@@ -69,10 +72,8 @@ equivalence-bad: $(EQ_NETLIST)
 	sed '0,/^ sg13g2_nand2_1 _/s// sg13g2_nor2_1 _/' $(EQ_NETLIST) > $(EQ_BAD_NETLIST)
 	@test "$$(diff $(EQ_NETLIST) $(EQ_BAD_NETLIST) | grep -c '^>')" = 1 || \
 	    { echo "equivalence-bad: no NAND2 to change in $(EQ_NETLIST)"; exit 1; }
-	@status=0; EQCHECK=$(EQCHECK) GATESYN=$(GATESYN) THREADS=$(THREADS) \
-	    tools/eqcheck.sh $(TOP) $(EQ_BAD_NETLIST) $(abspath $(EQ_BAD_DIR))/run \
-	    $(SYNTH_STAGES) $(EQ_WALL_S) $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) -- $(RTL_FILES) \
-	    $(if $(WINDOW_WIDTH),-G WINDOW_WIDTH=$(WINDOW_WIDTH)) > $(EQ_BAD_DIR)/run.out 2>&1 || status=$$?; \
+	@status=0; $(call eq_run,$(EQ_BAD_NETLIST),$(abspath $(EQ_BAD_DIR))/run) \
+	    > $(EQ_BAD_DIR)/run.out 2>&1 || status=$$?; \
 	cat $(EQ_BAD_DIR)/run.out; \
 	verdict=$$(grep -o 'Verdict: .*' $(EQ_BAD_DIR)/run.out | head -1); \
 	case "$$status:$$verdict" in \
