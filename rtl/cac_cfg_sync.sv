@@ -2,7 +2,7 @@
 // The register side holds a committed set and offers it with a four-phase handshake,
 // and the pixel side takes it at once when it holds no set, else at its next start
 // of frame. Events and the frame count come back under a second four-phase handshake
-// whose data the pixel side keeps steady while its request is up.
+// whose data the pixel side keeps steady while the register side can sample them.
 module cac_cfg_sync (
     input  logic        clk_pix,
     input  logic        rst_pix_n,
@@ -213,6 +213,7 @@ module cac_cfg_sync (
     logic       ack_synced;
     logic       status_idle;
     logic       send;
+    logic       send_ready;
     logic       report_reset;
     logic [4:0] pending_events;
     logic [7:0] frame_count;
@@ -228,10 +229,20 @@ module cac_cfg_sync (
 
     assign status_idle = ~status_request & ~ack_synced;
 
-    // After a pixel reset one transfer goes out even with nothing new, so the
-    // register side learns that the frame count restarted at 0 and overwrites a
-    // count that the reset may have torn during a transfer.
-    assign send = status_idle & ((pending_events != 5'd0) | (frame_count != transfer_count) | report_reset);
+    // A pixel reset drops the request at once, while the register side may still
+    // sample the data for a few clk_reg cycles. So nothing is sent during the reset
+    // or in its first cycle after the release, and the transfer registers have no
+    // reset. After a pixel reset one transfer goes out even with nothing new, so
+    // the register side learns that the frame count restarted at 0.
+    always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+        if (!rst_pix_n) begin
+            send_ready <= 1'b0;
+        end else begin
+            send_ready <= 1'b1;
+        end
+    end
+
+    assign send = send_ready & status_idle & ((pending_events != 5'd0) | (frame_count != transfer_count) | report_reset);
 
     // frame count
     always_ff @(posedge clk_pix or negedge rst_pix_n) begin
@@ -253,13 +264,11 @@ module cac_cfg_sync (
         end
     end
 
-    // transfer register and request
+    // request
     always_ff @(posedge clk_pix or negedge rst_pix_n) begin
         if (!rst_pix_n) begin
             status_request <= 1'b0;
             report_reset <= 1'b1;
-            transfer_events <= '0;
-            transfer_count <= '0;
         end else begin
             if (send) begin
                 status_request <= 1'b1;
@@ -269,9 +278,15 @@ module cac_cfg_sync (
 
             if (send) begin
                 report_reset <= 1'b0;
-                transfer_events <= pending_events;
-                transfer_count <= frame_count;
             end
+        end
+    end
+
+    // transfer registers
+    always_ff @(posedge clk_pix) begin
+        if (send) begin
+            transfer_events <= pending_events;
+            transfer_count <= frame_count;
         end
     end
 
