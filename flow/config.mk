@@ -117,12 +117,14 @@ export CAC_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 # at -0.04 ns, which the ECO could not win back. The tree's repair moves
 # registers away from their leaves to make room, so leaves that end up slow
 # get larger buffers or a buffer of their own for the far registers
-# (cts_repair.tcl).
+# (cts_repair.tcl). Where the ECO's repair still leaves an end short, the
+# launch register's leaf gets a larger buffer (eco.tcl).
 ifeq ($(FLOW_VARIANT),final_mbist_141)
 export SKIP_INCREMENTAL_REPAIR = 1
 export CAC_ECO_KEEP_RESET_TREES = 1
 export CAC_REPAIR_SETUP_MARGIN = 0.3
 export CAC_LEAF_SLEW = 0.15
+export CAC_ECO_LAUNCH_LEAVES = 1
 endif
 
 # Stage inputs

@@ -153,6 +153,42 @@ if {[info exists ::env(CAC_ECO_KEEP_RESET_TREES)]} {
 
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# Launch leaves of the ends still short
+# The repair leaves clock nets alone, so an end that stays short because its
+# launch register's clock comes late keeps failing. In the grade the window's
+# gated branch reached a register of sharpness stage 3's worst path 0.25 ns
+# after the stage's own, through a leaf of drive 4 with eight registers.
+# Each such leaf gets the next larger buffer, setup is repaired again, and the
+# hold repair below takes up what the earlier launch costs.
+if {[info exists ::env(CAC_ECO_LAUNCH_LEAVES)]} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set leaves [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -slack_max 0.0] {
+        set start [get_property $path startpoint]
+        if {[get_property $start direction] ne "output" || [catch {get_cells -of_objects $start} start_cell]} {
+            continue
+        }
+        set clock_pin [[$block findInst [get_full_name $start_cell]] findITerm CLK]
+        if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set leaf [[$net getFirstOutput] getInst]
+        if {[lsearch -exact $sizes [[$leaf getMaster] getName]] >= 0} {
+            dict set leaves [$leaf getName] $leaf
+        }
+    }
+    dict for {name leaf} $leaves {
+        set size [lsearch -exact $sizes [[$leaf getMaster] getName]]
+        if {$size < [llength $sizes] - 1} {
+            puts "ECO: launch leaf $name from [lindex $sizes $size] to [lindex $sizes $size+1]"
+            replace_cell [get_cells $name] [lindex $sizes $size+1]
+        }
+    }
+    if {[dict size $leaves]} {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    }
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
