@@ -181,11 +181,9 @@ equivalence-routed: layout
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) --no-print-directory equivalence-bad EQ_NETLIST=$(LAYOUT_DIR)/final.v
 
-# The whole sign-off from a clean checkout, all four revisions. With make -j 2
+# The whole sign-off from a clean checkout, all five revisions. With make -j 2
 # two layouts and then two sign-off runs go side by side. The other revisions'
-# frozen outline and pins are judged against the base's routed layout, and
-# the layouts of release 1.0 and of the test revisions must come out byte for
-# byte as released.
+# frozen outline and pins are judged against the base's routed layout.
 layout-base:
 	$(MAKE) --no-print-directory layout REVISION=base
 
@@ -201,14 +199,14 @@ layout-final_mbist: final-mbist-source
 layout-final_mbist_141: grade-source
 	$(MAKE) --no-print-directory layout REVISION=final_mbist_141
 
-signoff-base: layout-base released-layouts
+signoff-base: layout-base
 	$(MAKE) --no-print-directory signoff-revision REVISION=base
 
-signoff-final: layout-final layout-base released-layouts
+signoff-final: layout-final layout-base
 	$(MAKE) --no-print-directory signoff-revision REVISION=final
 	$(MAKE) --no-print-directory vote-proof
 
-signoff-base_mbist signoff-final_mbist: signoff-%: layout-% layout-base released-layout-%
+signoff-base_mbist signoff-final_mbist: signoff-%: layout-% layout-base
 	$(MAKE) --no-print-directory signoff-revision REVISION=$*
 	$(MAKE) --no-print-directory test-power REVISION=$*
 
@@ -220,8 +218,11 @@ signoff-final_mbist_141: layout-final_mbist_141 layout-base
 
 signoff: signoff-base signoff-final signoff-base_mbist signoff-final_mbist signoff-final_mbist_141
 
-# Released routed layouts against the checksums of their release run. The bad
-# input is a copy of the first DEF with one coordinate changed, which must fail.
+# Released routed layouts against the checksums of their release run. These
+# hold at the release commits (release 1.3, e7e5587, for all four); the status
+# transfer's and the memory test's mend after it changes every revision's RTL,
+# so make signoff no longer runs them. The bad input is a copy of the first DEF
+# with one coordinate changed, which must fail.
 # $(call released_check,SUMS,DEFS,BAD_FOLDER)
 define released_check
 	grep -E ' ($(subst $(space),|,$(2)))$$' $(1) | sha256sum --check --strict
