@@ -139,7 +139,7 @@ equivalence-placed: place
 
 # Own checks that need no routed layout, and each one's bad input
 ci-own-checks: place
-	$(MAKE) --no-print-directory scan-sim reset-x reset-x-netlist sram-supply \
+	$(MAKE) --no-print-directory scan-sim reset-x reset-x-netlist status-transfer sram-supply \
 	    $(if $(filter-out base,$(REVISION)),sram-places) own-checks-bad
 
 ci-revision: bench place early check-floorplan equivalence-placed ci-own-checks
@@ -150,9 +150,13 @@ ci-base_mbist ci-final_mbist ci-final_mbist_141: ci-%:
 # Release 1.0 in CI: its RTL, bench and model are locked and its layout
 # scripts act on it as released, so CI repeats its lock, design and bench
 # checks, and places the base, whose SRAMs the test revisions are held to.
+# The status transfer check and its bad input need no layout, so both
+# released revisions run them here.
 ci-released: final-source
 	signoff run signoff/cac.toml --only lock,design,bench --out build/signoff/cac_bench -j $(THREADS)
 	signoff run signoff/cac_final.toml --only lock,design,bench --out build/signoff/cac_final_bench -j $(THREADS)
+	$(MAKE) --no-print-directory status-transfer status-transfer-bad REVISION=base
+	$(MAKE) --no-print-directory status-transfer status-transfer-bad REVISION=final
 	$(MAKE) --no-print-directory place REVISION=base
 
 # CI: the test revisions and the speed grade to global placement side by

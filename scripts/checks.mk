@@ -34,17 +34,18 @@ BAD_DIR := $(CHECKS_DIR)/bad
 MBIST_REVISION := $(filter base_mbist final_mbist final_mbist_141,$(REVISION))
 SPARE_REVISION := $(filter final_mbist_141,$(REVISION))
 
-OWN_CHECKS := scan-sim reset-x reset-x-netlist gds-layers sram-supply sram-lead $(if $(filter-out base,$(REVISION)),sram-places)
+OWN_CHECKS := scan-sim reset-x reset-x-netlist status-transfer gds-layers sram-supply sram-lead \
+    $(if $(filter-out base,$(REVISION)),sram-places)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_MK)
 
-.PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad mbist-sim floorplan-spares
+.PHONY: $(OWN_CHECKS) sram-places own-checks own-checks-bad status-transfer-bad mbist-sim floorplan-spares
 
 # $(call need,FILES): a missing input fails the check
 need = @for file in $(1); do \
     [ -f "$$file" ] || { echo "$@: cannot run, $$file is missing"; exit 1; }; done
 
 # $(call passed,LOG,PASS_LINE): the run must have ended on its pass line
-passed = grep -E '(SCAN|RESET-X) ' $(1) | head -20; \
+passed = grep -E '(SCAN|RESET-X|STATUS-TRANSFER) ' $(1) | head -20; \
     if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1); then echo "$@: FAIL, see $(1)"; exit 1; fi
 
 # Scan shift through every chain
@@ -74,6 +75,23 @@ reset-x-netlist:
 	@echo "reset-x-netlist: $(RESET_X_NETLIST)"; \
 	status=0; $(call sim_netlist,$(RESET_X_DIR)_netlist/files.f,reset_x_tb,$(RESET_X_DIR)_netlist/sim.log,+netlist) || status=$$?; \
 	$(call passed,$(RESET_X_DIR)_netlist/sim.log,RESET-X PASS)
+
+# rst_pix_n in every cycle of a status transfer, four-state RTL at the revision's
+# pixel clock. The test revisions also follow the memory test result.
+STATUS_TRANSFER_RTL ?= $(RESET_X_RTL)
+STATUS_TRANSFER_DIR ?= $(CHECKS_DIR)/status_transfer
+STATUS_PERIOD_NS = $(shell python3 -c 'import json; \
+    print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk_pix"))')
+
+status-transfer:
+	$(call need,$(STATUS_TRANSFER_RTL) $(TB_DIR)/status_transfer_tb.sv)
+	@mkdir -p $(STATUS_TRANSFER_DIR)
+	@printf '%s\n' $(STATUS_TRANSFER_RTL) $(TB_DIR)/status_transfer_tb.sv > $(STATUS_TRANSFER_DIR)/files.f
+	@period="$(STATUS_PERIOD_NS)"; \
+	[ -n "$$period" ] || { echo "$@: cannot run, no clk_pix period in $(DESIGN_JSON)"; exit 1; }; \
+	echo "status-transfer: $(words $(STATUS_TRANSFER_RTL)) RTL files from $(dir $(firstword $(STATUS_TRANSFER_RTL))), clk_pix $$period ns"; \
+	status=0; $(call sim_rtl,$(STATUS_TRANSFER_DIR)/files.f,status_transfer_tb,$(STATUS_TRANSFER_DIR)/sim.log,$(if $(MBIST_REVISION),-DSTATUS_RESULT) +period_ns=$$period) || status=$$?; \
+	$(call passed,$(STATUS_TRANSFER_DIR)/sim.log,STATUS-TRANSFER PASS)
 
 # No chip layer in the GDS
 gds-layers:
@@ -161,6 +179,19 @@ own-checks-bad:
 	$(call expect_fail,macro-moved,sram-places MACRO_DEF=$(BAD_DIR)/macro-moved.def MACRO_BASE_DEF=$(SUPPLY_DEF),FAIL .* the base has); \
 	$(if $(MBIST_REVISION),$(call expect_fail,result-late,mbist-sim DESIGN_JSON=$(BAD_DIR)/result-late/design.json MBIST_SIM_DIR=$(BAD_DIR)/result-late/sim,$(call sim_assertion_failed,cac_mbist.sv));) \
 	$(if $(SPARE_REVISION),$(call expect_fail,spare-removed,floorplan-spares FLOORPLAN_DEF=$(BAD_DIR)/spare-removed.def FLOORPLAN_UTILIZATION=$(UTILIZATION_$(REVISION)),FAIL .* from every spare cluster);) \
+	$(CHECKS_MAKE) status-transfer-bad || bad=1; \
+	exit $$bad
+
+# The status transfer's fault put back: the transfer registers cleared by rst_pix_n and
+# a send during and right after the reset. The summary line names every register
+# that moved, and the test revisions' result must be among them.
+STATUS_BAD_REGISTERS := transfer_events transfer_count$(if $(MBIST_REVISION), transfer_result)
+
+status-transfer-bad:
+	@mkdir -p $(BAD_DIR)
+	@python3 scripts/make_bad_cases.py transfer-reset --design $(DESIGN_JSON) --out $(BAD_DIR)/transfer-reset-src
+	@bad=0; \
+	$(call expect_fail,transfer-reset,status-transfer STATUS_TRANSFER_RTL="$$(tr '\n' ' ' < $(BAD_DIR)/transfer-reset-src/rtl.f)" STATUS_TRANSFER_DIR=$(BAD_DIR)/transfer-reset,STATUS-TRANSFER FAIL [0-9]+ errors in: $(STATUS_BAD_REGISTERS)( |$$)); \
 	exit $$bad
 
 # SRAM clock lead on the routed layout, against the least that each read

@@ -176,6 +176,35 @@ def rtl_no_reset(root, design, output):
     print("make_bad_cases: %s, %d RTL files, reset of reg_ack removed" % (output, len(files)))
 
 
+def transfer_reset(root, design, output):
+    # rst_pix_n clears transfer_events and transfer_count again, and a send may leave during the
+    # reset and in its first cycle after it, which reloads the test revisions' transfer_result.
+    files = json.loads(read(os.path.join(root, design)))["files"]
+    found = False
+    for name in files:
+        text = read(os.path.join(root, name))
+        if name.endswith("cac_cfg_sync.sv"):
+            found = True
+            text = replace_once(text, "assign send = send_ready & status_idle & ", "assign send = status_idle & ", name)
+            text = replace_once(text, "            transfer_events <= pending_events;\n"
+                                      "            transfer_count <= frame_count;\n", "", name)
+            text = replace_once(text, "            report_reset <= 1'b1;\n",
+                                "            report_reset <= 1'b1;\n"
+                                "            transfer_events <= '0;\n"
+                                "            transfer_count <= '0;\n", name)
+            text = replace_once(text, "                report_reset <= 1'b0;\n",
+                                "                report_reset <= 1'b0;\n"
+                                "                transfer_events <= pending_events;\n"
+                                "                transfer_count <= frame_count;\n", name)
+        write(os.path.join(output, os.path.basename(name)), text)
+    if not found:
+        raise Failure("%s names no cac_cfg_sync.sv" % design)
+    write(os.path.join(output, "rtl.f"), "".join(os.path.join(os.path.abspath(output), os.path.basename(name)) + "\n"
+                                                   for name in files))
+    print("make_bad_cases: %s, %d RTL files, transfer registers reset by rst_pix_n and sent during it"
+          % (output, len(files)))
+
+
 def result_late(root, design, output):
     # The memory test's result register takes the end of the test one cycle late, through
     # an extra register, so DONE comes 20,488 cycles after the judgement. The copy gets a
@@ -211,7 +240,8 @@ def result_late(root, design, output):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", choices=["scan-swap", "scan-cut", "strap-removed", "strap-moved",
-                                           "macro-moved", "spare-removed", "rtl-no-reset", "result-late"])
+                                           "macro-moved", "spare-removed", "rtl-no-reset", "result-late",
+                                           "transfer-reset"])
     parser.add_argument("--netlist")
     parser.add_argument("--report")
     parser.add_argument("--def", dest="def_path")
@@ -233,6 +263,8 @@ def main():
             spare_removed(arguments.def_path, arguments.out)
         elif arguments.case == "result-late":
             result_late(arguments.root, arguments.design, arguments.out)
+        elif arguments.case == "transfer-reset":
+            transfer_reset(arguments.root, arguments.design, arguments.out)
         else:
             rtl_no_reset(arguments.root, arguments.design, arguments.out)
     except (Failure, OSError, KeyError, TypeError) as error:
