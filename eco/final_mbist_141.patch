@@ -1,7 +1,7 @@
 Speed grade final_mbist_141 of cac: final_mbist at 141 MHz. Written by make eco-patch-grade.
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-28 00:44:23.649008813 +0000
-+++ b/design.json	2026-12-28 00:44:23.661434822 +0000
+--- a/design.json	2026-12-28 00:59:22.441648997 +0000
++++ b/design.json	2026-12-28 00:59:22.454002550 +0000
 @@ -1,29 +1,30 @@
  {
    "top": "cac",
@@ -72,8 +72,8 @@ diff -ruN a/design.json b/design.json
    },
    "goal": {
 diff -ruN a/rtl/cac.sv b/rtl/cac.sv
---- a/rtl/cac.sv	2026-12-28 00:44:23.648361361 +0000
-+++ b/rtl/cac.sv	2026-12-28 00:44:23.655409453 +0000
+--- a/rtl/cac.sv	2026-12-28 00:59:22.441084841 +0000
++++ b/rtl/cac.sv	2026-12-28 00:59:22.447556234 +0000
 @@ -249,8 +249,8 @@
      logic [29:0] slot_data;
      logic        slot_first;
@@ -141,8 +141,8 @@ diff -ruN a/rtl/cac.sv b/rtl/cac.sv
          .window_sof(window_sof),
          .window_eol(window_eol),
 diff -ruN a/rtl/cac_frame_ctrl.sv b/rtl/cac_frame_ctrl.sv
---- a/rtl/cac_frame_ctrl.sv	2026-12-28 00:44:23.647447470 +0000
-+++ b/rtl/cac_frame_ctrl.sv	2026-12-28 00:44:23.655266446 +0000
+--- a/rtl/cac_frame_ctrl.sv	2026-12-28 00:59:22.440362419 +0000
++++ b/rtl/cac_frame_ctrl.sv	2026-12-28 00:59:22.447424447 +0000
 @@ -32,8 +32,8 @@
      output logic [29:0] slot_data,
      output logic        slot_first,
@@ -179,8 +179,8 @@ diff -ruN a/rtl/cac_frame_ctrl.sv b/rtl/cac_frame_ctrl.sv
  
      assign slot_read = prefetching || (line_pixel && !column[0] && read_ahead);
 diff -ruN a/rtl/cac_line_buffer.sv b/rtl/cac_line_buffer.sv
---- a/rtl/cac_line_buffer.sv	2026-12-28 00:44:23.647670959 +0000
-+++ b/rtl/cac_line_buffer.sv	2026-12-28 00:44:23.654190351 +0000
+--- a/rtl/cac_line_buffer.sv	2026-12-28 00:59:22.440590375 +0000
++++ b/rtl/cac_line_buffer.sv	2026-12-28 00:59:22.446456195 +0000
 @@ -2,7 +2,8 @@
  // stores. The store with the oldest line is read for the window and then overwritten,
  // pair by pair, with the line now entering, after which it holds the newest line. Every
@@ -314,8 +314,8 @@ diff -ruN a/rtl/cac_line_buffer.sv b/rtl/cac_line_buffer.sv
              .clk(clk),
              .rst_n(rst_n),
 diff -ruN a/rtl/cac_regs.sv b/rtl/cac_regs.sv
---- a/rtl/cac_regs.sv	2026-12-28 00:44:23.648424589 +0000
-+++ b/rtl/cac_regs.sv	2026-12-28 00:44:23.654479383 +0000
+--- a/rtl/cac_regs.sv	2026-12-28 00:59:22.441129054 +0000
++++ b/rtl/cac_regs.sv	2026-12-28 00:59:22.446775202 +0000
 @@ -63,9 +63,41 @@
      localparam logic [7:0] ADDR_MBIST_STATUS = 8'h38;
      localparam logic [7:0] ADDR_MBIST_FAIL = 8'h3C;
@@ -371,7 +371,7 @@ diff -ruN a/rtl/cac_regs.sv b/rtl/cac_regs.sv
                  read_value[7:0] = frame_count;
 diff -ruN a/rtl/cac_revision_bit.sv b/rtl/cac_revision_bit.sv
 --- a/rtl/cac_revision_bit.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/cac_revision_bit.sv	2026-12-28 00:44:23.655345934 +0000
++++ b/rtl/cac_revision_bit.sv	2026-12-28 00:59:22.447496472 +0000
 @@ -0,0 +1,27 @@
 +// One revision bit from a tie-high and a tie-low cell, with one of the two wired out
 +module cac_revision_bit #(
@@ -401,8 +401,8 @@ diff -ruN a/rtl/cac_revision_bit.sv b/rtl/cac_revision_bit.sv
 +
 +endmodule
 diff -ruN a/rtl/cac_window.sv b/rtl/cac_window.sv
---- a/rtl/cac_window.sv	2026-12-28 00:44:23.648121131 +0000
-+++ b/rtl/cac_window.sv	2026-12-28 00:44:23.655491286 +0000
+--- a/rtl/cac_window.sv	2026-12-28 00:59:22.440963754 +0000
++++ b/rtl/cac_window.sv	2026-12-28 00:59:22.447625594 +0000
 @@ -14,11 +14,15 @@
      input  logic                            slot_repeat,
      input  logic                            slot_first,
@@ -488,8 +488,8 @@ diff -ruN a/rtl/cac_window.sv b/rtl/cac_window.sv
          for (genvar k = 0; k < WINDOW_WIDTH; k++) begin : g_column
              logic [29:0] pixel;
 diff -ruN a/tb/cac_sram_model.sv b/tb/cac_sram_model.sv
---- a/tb/cac_sram_model.sv	2026-12-28 00:44:23.648671722 +0000
-+++ b/tb/cac_sram_model.sv	2026-12-28 00:44:23.655807549 +0000
+--- a/tb/cac_sram_model.sv	2026-12-28 00:59:22.441325581 +0000
++++ b/tb/cac_sram_model.sv	2026-12-28 00:59:22.447958126 +0000
 @@ -39,6 +39,8 @@
    bit      any_planted = 0;
    bit      recording = 0;
@@ -509,8 +509,8 @@ diff -ruN a/tb/cac_sram_model.sv b/tb/cac_sram_model.sv
              if (recording) begin
                  access.macro = macro_index;
 diff -ruN a/tb/cac_tb.sv b/tb/cac_tb.sv
---- a/tb/cac_tb.sv	2026-12-28 00:44:23.648860505 +0000
-+++ b/tb/cac_tb.sv	2026-12-28 00:44:23.655904259 +0000
+--- a/tb/cac_tb.sv	2026-12-28 00:59:22.441509666 +0000
++++ b/tb/cac_tb.sv	2026-12-28 00:59:22.448042775 +0000
 @@ -371,7 +371,7 @@
    localparam int WINDOW_WIDTH = 3;
    localparam int HALF = (WINDOW_WIDTH - 1) / 2;
@@ -693,7 +693,7 @@ diff -ruN a/tb/cac_tb.sv b/tb/cac_tb.sv
  
      frame_with(first, job, group);
      in_frame = last_start + job.line_start(4);
-@@ -3235,7 +3325,15 @@
+@@ -3239,7 +3329,15 @@
               name, seen + REG_PERIOD - mbist_start_time, (seen + REG_PERIOD - mbist_start_time) / pix_period,
               (mbist_done_time - mbist_start_time) / pix_period);
      if (mbist_power_window) begin
@@ -709,7 +709,7 @@ diff -ruN a/tb/cac_tb.sv b/tb/cac_tb.sv
        mbist_power_window = 0;
      end
      if (status != (mbist_expect_status | runs_field(mbist_runs)))
-@@ -3555,34 +3653,48 @@
+@@ -3733,34 +3831,48 @@
      endcase
    endfunction
  
@@ -779,7 +779,7 @@ diff -ruN a/tb/cac_tb.sv b/tb/cac_tb.sv
      endcase
    endfunction
  
-@@ -3724,6 +3836,9 @@
+@@ -3902,6 +4014,9 @@
        end
      end
      reg_req = 1'b0;
@@ -789,7 +789,7 @@ diff -ruN a/tb/cac_tb.sv b/tb/cac_tb.sv
      reg_busy = 0;
      if (rst_reg_n === 1'b1) reg_free_time = $realtime;
    endtask
-@@ -3874,6 +3989,9 @@
+@@ -4052,6 +4167,9 @@
      int            runs;
      realtime       sampled;
      realtime       begin_time;
@@ -799,7 +799,7 @@ diff -ruN a/tb/cac_tb.sv b/tb/cac_tb.sv
      string         state;
      string         outcome;
      point_clear(CROSSING_START, kind, offset);
-@@ -3900,6 +4018,7 @@
+@@ -4078,6 +4196,7 @@
      mbist_judge_first = pix_edge_from(mbist_start_time + REG_PERIOD) + 1;
      mbist_judge_last = mbist_judge_first + 3;
      sampled = pix_time(mbist_judge_first - 1);
@@ -807,7 +807,7 @@ diff -ruN a/tb/cac_tb.sv b/tb/cac_tb.sv
      if (kind == RESET_REGISTER)
        point_assert_time = mbist_start_time + (offset + rng.range(3, 97) / 100.0) * REG_PERIOD;
      else
-@@ -3912,14 +4031,14 @@
+@@ -4090,14 +4209,14 @@
      judged = point_assert_time > sampled;
      case (kind)
        RESET_PIXEL: begin
