@@ -61,4 +61,4 @@ reason = "the held set stays unchanged while the offer is up; the pixel domain l
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.transfer_events", "u_cfg_sync.transfer_count"]
-reason = "events and frame count stay unchanged while the status request is up; the register domain loads them only on its synchronized request"
+reason = "events and frame count load only with a new status request and have no reset, so they stay unchanged while the register domain's synchronized request can be high, through a pixel reset too; the register domain loads them only on that request"

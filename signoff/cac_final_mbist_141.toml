@@ -77,7 +77,7 @@ reason = "the held set stays unchanged while the offer is up; the pixel domain l
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.transfer_events", "u_cfg_sync.transfer_count", "u_cfg_sync.transfer_result"]
-reason = "events, frame count and test result stay unchanged while the status request is up; the register domain loads them only on its synchronized request"
+reason = "events, frame count and test result load only with a new status request and have no reset, so they stay unchanged while the register domain's synchronized request can be high, through a pixel reset too; the register domain loads them only on that request"
 
 # Growth of the logic over final_mbist's (30,357 logic cells in run release-1.1.1), recorded
 [[goal]]
