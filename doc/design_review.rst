@@ -273,7 +273,8 @@ bench of commit 75f5f69 and of run release-1.1.1.
        start is refused and only ``rst_pix_n`` helps.
      - serious
      - A start is judged against the waiting set, and an honoured start adopts it
-       (row 41 widens this to a stream stopped in mid-frame).
+       (row 41 widens this to a stream stopped in mid-frame, row 88 to a set that
+       waits with ``ENABLE`` = 1).
      - ``test=mbist`` (stream stopped, ``ENABLE`` = 0 committed, started with no reset),
        passes
    * - 37
@@ -346,7 +347,7 @@ bench of commit 75f5f69 and of run release-1.1.1.
        domain samples them, which reads as a false pass.
      - serious
      - The status transfer's data registers have no reset, and the reset clears only
-       the request.
+       the request (row 89 completes this).
      - crossings check of both test revisions (structure of the qualified transfer),
        passes; ``test=resets`` (seeds 1 to 3) of both test revisions puts ``rst_pix_n``,
        ``rst_reg_n`` and both in every cycle of the result transfer with a fault
@@ -700,7 +701,7 @@ second review, which worked cases through the written section.
      - lesser
      - The grade's patch holds the wrapper and the register file's change, so the other
        revisions stay byte for byte.
-     - ``make signoff``'s release checksums
+     - the release checksums of run release-1.3
    * - 86
      - The band was given in core coordinates and place-06's moves in die coordinates,
        the north channel is 111.1 um tall, and place-05's routed setup was given as
@@ -716,3 +717,44 @@ second review, which worked cases through the written section.
      - Sign-off's electrical and timing checks still judge every one of those nets, and
        the ECO report lists them.
      - sign-off of the grade (run record signoff-07)
+
+After release 1.3
+-----------------
+
+Two faults were found in the released RTL after release 1.3. The fixes are in every
+revision from commit 5e6aea2 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 88
+     - The stream stops while a set committed with ``ENABLE`` = 1 waits for a start of
+       frame, between frames or inside one. The memory test program never sees
+       ``COMMIT_PENDING`` fall, a commit of ``ENABLE`` = 0 is refused as pending and a
+       start is refused because of the waiting set, so only a reset ends it. Rows 36
+       and 41 covered a host whose last commit had been adopted.
+     - serious
+     - A start refused because of a waiting set with ``ENABLE`` = 1 drops that set, and
+       the program's step 1 writes ``START`` once when ``COMMIT_PENDING`` stays 1 for
+       100 us.
+     - ``test=stalled_commit`` (``test=regs`` then ``stalled_commit`` in ``final_mbist``
+       and the grade), both stops, passes, and fails on the RTL before the fix;
+       ``test=mbist`` (the dropped set), passes
+   * - 89
+     - ``rst_pix_n`` asserted while a status request is up. During the reset the send
+       stays high, so the test revisions reload the transfer's result, and every
+       revision clears its events and frame count, while the register domain's
+       synchronized request can still load them within the crossing's delay bound.
+       ``DONE`` = 1 with ``FAIL`` = 0, or a ``FRAME_COUNT`` that is neither the last nor
+       0, can then be read. Row 45 covered only the result's own reset.
+     - serious
+     - The transfer's data registers have no reset and load only with a send, and no
+       send goes out during the reset or in the first cycle after its release.
+     - ``status-transfer`` own check of every revision (``rst_pix_n`` in each cycle of
+       a transfer), passes, and fails on the RTL before the fix and on its bad input

@@ -25,8 +25,8 @@ be delayed to this rule, not to a fixed count from the same input pixel:
 * Inside a line, output column x follows input column x + 1 by 19 cycles, so a path that
   carries per-pixel metadata must be delayed by 19 cycles and 1 column.
 * The last output pixel of a line follows the input's ``pix_in_eol`` pixel by 20 cycles.
-  No output pixel leaves later than 20 cycles after the last real input pixel of its
-  window.
+  No output pixel of rows 0 to ``FRAME_HEIGHT`` - 3 leaves later than 20 cycles after
+  the last real input pixel of its window.
 * The last two output rows come from the two virtual lines that the block generates
   after the frame's last line (specification, section Frame timing). Their timing
   follows the measured line period.
@@ -105,8 +105,8 @@ allow for it.
 Each reset is asserted asynchronously, clears its own domain only, and is released
 through a synchronizer inside the block, so the chip need not synchronize it. The
 minimum length is given in cycles of both clocks in the interface document
-(Adelboden-CAC interface, section Resets). At the nominal clocks it comes to 200 ns, and
-both clocks must run throughout.
+(Adelboden-CAC interface, section Resets). At 117.5 MHz and 50 MHz it comes to 204 ns,
+and both clocks must run throughout.
 
 The block was closed with these budgets outside its ports. Each counts from the mean
 arrival of the port's clock at the block's registers, and the block asks no hold margin
@@ -534,15 +534,20 @@ fields and corner cases are given in the interface document (Adelboden-CAC inter
 section Memory test):
 
 #. Read ``STATUS`` until ``COMMIT_PENDING`` is 0, then write 1 to ``COMMIT_REFUSED``
-   to clear it.
+   to clear it. If ``COMMIT_PENDING`` still reads 1 after 100 us, a set waits for a
+   start of frame that does not come: write 1 to ``MBIST_CONTROL``, which drops that set
+   if it has ``ENABLE`` = 1 and otherwise runs a test, read ``MBIST_STATUS`` until
+   ``BUSY`` is 0, and repeat this step.
 #. Write 0x100 to ``CONTROL``, which commits a set with ``ENABLE`` = 0, and read
    ``STATUS``. If ``COMMIT_REFUSED`` reads 1, start again from step 1.
-#. Read ``MBIST_STATUS`` and keep ``RUNS``, then write 1 to ``MBIST_CONTROL``.
+#. Read ``MBIST_STATUS`` until ``BUSY`` is 0, keep ``RUNS``, then write 1 to
+   ``MBIST_CONTROL``.
 #. Read ``MBIST_STATUS`` until ``BUSY`` is 0.
 #. Read ``MBIST_STATUS`` and ``MBIST_FAIL`` and judge them by the table below.
 
-Straight after reset the test can start at once, with or without the commit. The video
-stream need not stop first, because an honoured start abandons the frame in progress.
+After reset the test can start once ``BUSY`` reads 0, within 40 ``clk_reg`` cycles of
+the release, with or without the commit. The video stream need not stop first, because
+an honoured start abandons the frame in progress.
 While the test runs the block ignores its pixel input and holds ``pix_out_valid`` low,
 and the first frame after the test gives the same output as the first frame after a
 reset with the same set.

@@ -407,13 +407,21 @@ Software writes any number of setting registers and then writes 1 to ``COMMIT``.
 commit checks ``LINE_WIDTH`` and ``FRAME_HEIGHT`` against their ranges and copies the
 whole set into a held set, which stays unchanged until the pixel domain has taken it.
 ``COMMIT_PENDING`` reads 1 from the cycle after the commit's write until the pixel
-domain has adopted the set and the handshake between the clocks has returned to idle.
+domain has adopted the set and the handshake between the clocks has returned to idle,
+within 8 ``clk_reg`` and 6 ``clk_pix`` cycles of the adoption.
 
-The pixel domain adopts the held set at its next start of frame that it honours, and the
-new set applies to that whole frame. A pixel domain that holds no set (after power-up,
-or after ``rst_pix_n``) adopts it as soon as it arrives, without waiting for a start of
-frame. In the test revisions a memory test can also adopt it (section Memory test), and
-while a test runs no set is adopted.
+The pixel domain adopts the held set at the next start of frame that comes while no
+frame is in progress, and the adopted ``ENABLE`` then decides whether that frame is
+honoured. The new set applies to that whole frame. A pixel domain that holds no set
+(after power-up, or after ``rst_pix_n``) adopts it as soon as it arrives, without
+waiting for a start of frame. In the test revisions a start of the memory test adopts
+a waiting set or drops it (section Memory test), and while a test runs no set is
+adopted.
+
+After ``rst_pix_n`` the held set is offered again through the same handshake, so
+``COMMIT_PENDING`` reads 1 from at most 4 ``clk_reg`` and 6 ``clk_pix`` cycles after the
+release until the pixel domain has adopted it and the handshake is idle, and a commit
+meanwhile is refused.
 
 A commit is refused, and ``COMMIT_REFUSED`` is set, when ``COMMIT_PENDING`` reads 1 at
 the commit's write, or when ``LINE_WIDTH`` or ``FRAME_HEIGHT`` is out of range. A
@@ -424,8 +432,9 @@ Status and sticky flags
 -----------------------
 
 The error flags are raised in the pixel domain (section Errors) and sent to the register
-domain by a handshake, together with ``FRAME_COUNT``. A flag appears in ``STATUS`` within
-40 ``clk_reg`` cycles of its event, and stays until software writes 1 to it. An event in
+domain by a handshake, together with ``FRAME_COUNT``. A flag, or a new ``FRAME_COUNT``,
+appears in ``STATUS`` within 40 ``clk_reg`` cycles of its event or honoured start of
+frame. A flag stays until software writes 1 to it. An event in
 the same cycle as the clearing write, or any later one, leaves the flag set. A flag is
 never lost and never shows an event twice, however the events and clears fall, except
 that ``rst_pix_n`` drops events that have not yet crossed (section Resets).
@@ -444,7 +453,9 @@ Requests that meet
      - The flag reads 1 afterwards. A clear erases only events that reached the register
        domain before the clearing write.
    * - A commit meets a start of frame
-     - The order is free within the crossing's 2 to 4 ``clk_pix`` cycles. The frame then
+     - The order is free within the crossing's 2 to 4 ``clk_pix`` cycles, counted from
+       the ``clk_reg`` edge after the one that raises ``reg_ack`` for the commit's write.
+       The frame then
        runs entirely on the old set or entirely on the new one, and the new set applies
        from the next frame at the latest.
    * - A commit while ``COMMIT_PENDING`` is 1
@@ -481,7 +492,9 @@ synchronizer.
      - The pixel domain holds no set, stops processing and ignores the stream.
        ``pix_out_valid`` is low during the reset and until the first honoured start of
        frame has produced output. After release the pixel domain fetches the held set
-       (last committed) by itself. ``FRAME_COUNT`` restarts at 0. Error events that
+       (last committed) by itself. ``FRAME_COUNT`` restarts at 0: during the reset it
+       reads the last count sent or 0, and it reads 0 within 40 ``clk_reg`` cycles of
+       the release. Error events that
        have not reached ``STATUS`` when the reset asserts are lost with the rest of
        the pixel domain, so an event up to 40 ``clk_reg`` cycles before the reset may
        never show.
@@ -494,7 +507,9 @@ register clock's 10 cycles are the longer. That covers the other
 domain's synchronizers and the return of both handshakes to idle. A register access may
 start in the first ``clk_reg`` cycle after ``rst_reg_n`` rises and completes normally.
 The block first samples ``reg_req`` at the third ``clk_reg`` edge after ``rst_reg_n``
-rises, because the release passes the reset synchronizer first.
+rises, because the release passes the reset synchronizer first. Bounds in ``clk_reg``
+cycles hold with ``clk_pix`` at 25 MHz or more, and bounds in time hold at the nominal
+clocks.
 
 Memory test
 -----------
@@ -514,13 +529,17 @@ program uses this sequence:
      - Purpose
    * - 1
      - read ``STATUS`` until ``COMMIT_PENDING`` = 0, then write 1 to ``COMMIT_REFUSED``
-     - no commit waits, and the flag is clear
+     - no commit waits, and the flag is clear. If ``COMMIT_PENDING`` still reads 1
+       after 100 us, a set waits for a start of frame that does not come: write
+       ``MBIST_CONTROL`` = 1, read ``MBIST_STATUS`` until ``BUSY`` = 0 and repeat this
+       step
    * - 2
      - write ``CONTROL`` = 0x100 (``ENABLE`` = 0, ``COMMIT``), read ``STATUS``
      - the set that the test leaves in place; ``COMMIT_REFUSED`` must read 0, else
        repeat from step 1
    * - 3
-     - read ``MBIST_STATUS``, keep ``RUNS``, write ``MBIST_CONTROL`` = 1
+     - read ``MBIST_STATUS`` until ``BUSY`` = 0, keep ``RUNS``, then write
+       ``MBIST_CONTROL`` = 1
      - start
    * - 4
      - read ``MBIST_STATUS`` until ``BUSY`` = 0
@@ -531,9 +550,10 @@ program uses this sequence:
      - pass when ``DONE`` = 1, ``FAIL`` = 0 and ``RUNS`` has grown by one
 
 ``MBIST_STATUS`` of a passing test therefore reads 0x0002 with ``RUNS`` in [23:16].
-After power-up, with or without a commit of ``ENABLE`` = 0, the test can start at once.
-The stream may stop anywhere, in the middle of a frame too, because an honoured start
-abandons the frame in progress. ``BUSY`` reads 1 from the cycle after the write of
+After power-up, with or without a commit of ``ENABLE`` = 0, the test can start once
+``BUSY`` reads 0, within 40 ``clk_reg`` cycles of the release. The stream may stop
+anywhere, in the middle of a frame too, because an honoured start abandons the frame in
+progress and a refused one drops a set that waits with ``ENABLE`` = 1. ``BUSY`` reads 1 from the cycle after the write of
 ``START`` is acknowledged until the judged start's state has crossed back and the start
 handshake has returned to idle, and then for as long as the test runs. While ``BUSY``
 reads 1, ``DONE``, ``REFUSED``, ``FAIL`` and ``MBIST_FAIL`` read 0. A refused start ends
@@ -559,7 +579,11 @@ of the first frame after a reset with the same set.
        frames
      - Refused.
    * - A start with a set waiting that has ``ENABLE`` = 1
-     - Refused. The set keeps waiting.
+     - Refused, and the waiting set is dropped without being adopted, so
+       ``COMMIT_PENDING`` reads 0 within 8 ``clk_reg`` and 6 ``clk_pix`` cycles of the
+       judgement and the active set stays. The held set stays the last committed one,
+       which a later ``rst_pix_n`` fetches again. A start of frame sampled in the
+       judgement cycle adopts the set instead, and the start is refused.
    * - A start with a set waiting that has ``ENABLE`` = 0
      - Honoured. The set is adopted in the judgement cycle, and a frame in progress is
        abandoned without an error flag. Its pixels that still leave may be processed
@@ -570,10 +594,11 @@ of the first frame after a reset with the same set.
        cycles apart and each crossing takes 2 to 4 ``clk_pix`` cycles.
    * - A commit while the test runs
      - Accepted as a commit. Its set waits, ``COMMIT_PENDING`` reads 1, and after the
-       test the set is adopted at the next honoured start of frame, or at once if the
-       pixel domain holds no set. A second commit meanwhile is refused as pending.
+       test the set is adopted at the next start of frame while no frame is in progress,
+       or at once if the pixel domain holds no set. A second commit meanwhile is refused as pending.
    * - A start of frame in the judgement cycle or later, until the test ends
-     - Ignored with the rest of its frame, with no flag.
+     - Ignored with the rest of its frame, with no flag, and one sampled at the edge
+       that sets ``DONE`` is honoured.
    * - A status read while the result crosses
      - Returns the fields of one transfer, either the old or the new, never a mix.
    * - ``rst_pix_n`` at any time

@@ -280,8 +280,12 @@ Errors
 
 While a frame is in progress, the block raises an event and abandons the frame when the
 input breaks a rule. Pixels already in the pipeline still leave, so an output line can
-end without ``pix_out_eol``. No virtual lines follow, the pipeline drains, and the block
-ignores the stream until the next start of frame that it honours. It never stalls.
+end without ``pix_out_eol``. No virtual lines follow, and the pipeline drains. The
+offending pixel is dropped, and a generated pixel of the same cycle is still processed.
+The drain ends 20 cycles after the offending pixel: a start of frame sampled 20 or more
+cycles after it is judged as usual, and an earlier one raises ``SOF_EARLY``. An error in
+the drain of a whole frame does not lengthen it. The block then ignores the stream until
+the next start of frame that it honours. It never stalls.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +301,9 @@ ignores the stream until the next start of frame that it honours. It never stall
    * - ``LINE_LONG``
      - no ``pix_in_eol`` on column ``LINE_WIDTH`` - 1
    * - ``HBLANK_SHORT``
-     - a line's first pixel fewer than 9 cycles after the previous line's last pixel
+     - a line's first pixel fewer than 9 cycles after the previous line's last pixel. A
+       pixel with ``pix_in_sof``, or a pixel after the last line, is not a line's first
+       pixel, so it raises only ``SOF_EARLY`` or ``FRAME_LONG``.
    * - ``FRAME_LONG``
      - a pixel without ``pix_in_sof`` after the last line's last pixel, while the frame is
        still in progress
@@ -407,12 +413,16 @@ at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV.
 Two handshakes cross between the domains. The held set goes to the pixel domain under a
 four-phase request and acknowledge: the register domain raises its request with the set
 steady, the pixel domain takes the set when its synchronized copy of the request is high
-(at once when it holds no set, otherwise at its next honoured start of frame) and raises
-its acknowledge, and both then return to low. After its own reset, the pixel domain
-raises a level that asks the register domain to offer the held set again. Events and the
-frame count go the other way under a second four-phase handshake, with the data held in
-the pixel domain while its request is up. Both carry only data that stays steady while
-sampled, and every control level passes a ``cac_sync``. The held set's data registers
+(at once when it holds no set, otherwise at the next start of frame that comes while no
+frame is in progress) and raises its acknowledge, and both then return to low. After its
+own reset, the pixel domain raises a level that asks the register domain to offer the
+held set again. Events and the frame count go the other way under a second four-phase
+handshake. Its data registers in the pixel domain have no reset and load only when a
+request is raised, and no request is raised during ``rst_pix_n`` or in the first cycle
+after its release. The reset drops the request at once while the register domain's
+synchronized copy can stay high for a few ``clk_reg`` cycles, so the data must outlast
+it. Both handshakes carry only data that stays steady while sampled, and every control
+level passes a ``cac_sync``. The held set's data registers
 have no reset, so a register reset during a transfer can never tear the set that the
 pixel domain takes.
 
@@ -624,7 +634,12 @@ handshake of its own. The pixel domain judges it in the cycle after its synchron
 request is seen, against the set that the test would leave in place: the waiting set if
 one waits, otherwise the active set. The start is honoured when that set has ``ENABLE``
 = 0, or when the pixel domain holds no set and none waits, and it is refused otherwise,
-with ``REFUSED`` set. A start that arrives while a test runs is ignored.
+with ``REFUSED`` set. A refused start that finds a set waiting with ``ENABLE`` = 1 drops
+that set: the pixel domain acknowledges the offer without adopting it, so
+``COMMIT_PENDING`` falls and the active set stays. A set left waiting when the stream
+stopped, between frames or inside one, so cannot block the test. The held set in the
+register domain stays the last committed one. A start that arrives while a test runs is
+ignored.
 
 An honoured start adopts the waiting set, if there is one, in its judgement cycle. If a
 frame is in progress (real or virtual lines, or the drain) it is abandoned as after an
@@ -633,16 +648,18 @@ in the next 18 cycles and no later pixel of that frame is produced. Those pixels
 meet the adopted set in the stages that they have still to pass, so their values belong
 to neither set. So a host whose
 stream has stopped in the middle of a frame commits ``ENABLE`` = 0 and starts the test,
-with no reset. A start during a frame that runs with ``ENABLE`` = 1 and no new set is
+with no reset, and if its last commit still waits it starts once first to drop it. A start during a frame that runs with ``ENABLE`` = 1 and no new set is
 refused. While ``ENABLE`` = 0 is active frame control honours no start of frame, so it is
 idle, and a start while such a stream runs is honoured.
 
 From the judgement cycle until the test ends (``DONE`` set) no start of frame is
-honoured and the pixel input raises no error event. ``pix_out_valid`` is low from the
+honoured and the pixel input raises no error event, and a start of frame sampled at the
+edge that sets ``DONE`` is honoured. ``pix_out_valid`` is low from the
 19th cycle after the judgement, once the pipeline has drained. A commit during the test
 waits like any other commit: its set is held, ``COMMIT_PENDING`` reads 1, and no set is
 adopted while the test runs. After the test the release 1.0 rules apply, so the set is
-adopted at the next honoured start of frame, or at once if the pixel domain holds no set.
+adopted at the next start of frame while no frame is in progress, or at once if the
+pixel domain holds no set.
 
 When the test ends the line stores hold test patterns and the read buffers and capture
 registers hold test words. Frame control, the window and every other stage carry no
@@ -670,8 +687,9 @@ within 40 ``clk_reg`` cycles of the release. A test in progress at ``rst_reg_n``
 ``rst_pix_n`` during a test aborts it, and ``rst_pix_n`` at any time clears the result and
 the count of starts, so ``MBIST_STATUS`` reads 0 once the pixel domain's first status
 transfer after the reset has crossed. The status transfer's data registers have no
-reset, like the held set's, so that ``rst_pix_n`` cannot change them while the register
-domain samples them, and the reset clears only the transfer's request. The start and
+reset and load only with a new request, which waits until the first cycle after the
+release, so that ``rst_pix_n`` cannot change them while the register domain can still
+sample them. The start and
 status handshakes, the request to send again and the result registers run on the
 free-running ``clk_pix``; only the March engine is behind the controller's clock gate.
 The minimum reset lengths of release 1.0 (24 ``clk_pix`` and 10 ``clk_reg`` cycles)
@@ -710,7 +728,11 @@ against the first failing compare that March C- gives for the planted faults. Th
 ``test=resets`` add a sweep of ``rst_pix_n``, ``rst_reg_n`` and both together, at their
 minimum lengths, over every cycle of the start handshake, of the result transfer at the
 end of a test and of the request to send the result again, from random settings, clock
-phase and test state.
+phase and test state. The run ``test=stalled_commit`` stops the stream while a set with
+``ENABLE`` = 1 waits, once after a frame and once inside one, and runs the interface's
+test program to a passing test with no reset. The project's check ``status-transfer``
+asserts ``rst_pix_n`` in each cycle of a status transfer, in every revision, and holds
+the transfer's data registers unchanged until the first transfer after the release.
 
 The register port can only bound when ``DONE`` is set, within the crossing's spread, so
 its exact cycle is held in the pixel domain by three assertions in ``cac_mbist``:
