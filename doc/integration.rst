@@ -310,8 +310,8 @@ whole chip. The global rules belong to the chip. TopMetal2 is the chip's layer a
 empty in the block, and every other layer's global figure is the chip's average, of
 which this block is one part. The block's sign-off therefore runs the kit's main and
 extra rule decks but not the density deck. The deck was last run on the two revisions of
-release 1.0 in run release-1.0-rc1 (commit 7312729), whose layouts are the release's,
-and has not been run on the test revisions. Every window rule passed there, and the
+release 1.0 in run release-1.0-rc1 (commit 7312729), on the release's layouts, and has
+not been run on the test revisions or on any layout after release 1.3. Every window rule passed there, and the
 global figures were as follows.
 
 .. list-table::
@@ -428,8 +428,7 @@ block. No chip wire may cross the block on those layers. TopMetal1 carries only 
 grid's straps, which are the VDD and VSS pins.
 
 The netlist holds every cell that has a signal pin, including the antenna diodes
-(``sg13g2_antennanp``), of which run release-1.0 placed 1,067 in the base and 1,062 in
-the final revision. Only the fill cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8`` are
+(``sg13g2_antennanp``), of which run signoff-08 placed 1,067 in the base. Only the fill cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8`` are
 left out, since they have supply pins alone. The layout has no tap cells. The parasitics
 name exactly the instances of the netlist, so an integrator reads ``cac.v``, links it
 and reads each corner's SPEF onto the instance of ``cac`` with no warning. The hand-off
@@ -450,7 +449,7 @@ Scan test
 
 Every flip-flop is a scan flip-flop on one of eight chains. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` and never changes clock. The lengths come from each
-revision's stitching report in run release-1.0. The final revision is stitched anew by
+revision's stitching report in run signoff-08. The final revision is stitched anew by
 the same flow, so its chains are longer by the flip-flops that it adds. The test
 revisions are stitched in the same way, and their chains also hold the flip-flops of the
 memory test, so their lengths are those of each test revision's own stitching report.
@@ -477,8 +476,8 @@ memory test, so their lengths are those of each test revision's own stitching re
      - 677
    * - 3
      - ``clk_pix``
-     - 648
-     - 677
+     - 649
+     - 678
    * - 4
      - ``clk_pix``
      - 648
@@ -677,11 +676,10 @@ needs 29 cycles. The memory test takes 145.3 us, and a test program waits up to 
 for ``BUSY`` to fall. It tests the arrays at speed only when the chip drives ``clk_pix``
 at 141.0 MHz.
 
-The grade's registers see ``clk_pix`` 1.84 to 2.35 ns after the port at the slow corner
-in release 1.3 (run record signoff-07), against 1.92 to 2.18 ns in ``final_mbist`` and
-1.50 to 1.76 ns in release 1.2's layout of the grade, so its outputs do not change at the
-same time after the clock edge as either. The chip must time the grade with its own
-views, not with ``final_mbist``'s or release 1.2's.
+The grade's registers see ``clk_pix`` 1.67 to 2.01 ns after the port at the slow corner,
+against 1.51 to 1.79 ns in ``final_mbist`` (clock branch reports after the ECO, run
+signoff-08), so its outputs do not change at the same time after the clock edge. The
+chip must time the grade with its own views, not with ``final_mbist``'s.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -689,18 +687,17 @@ SRAM timing
 At 7.09 ns the SRAM's read into its capture register meets setup only because each
 macro is clocked ahead of its capture registers (specification, section Speed grade
 141 MHz). The kit gives no minimum cycle time for the macro beyond the arcs of its
-Liberty views, so the grade's SRAM timing rests on those arcs alone. In release 1.3's
-layout every macro's clock leads its capture registers by 1.13 to 1.33 ns, 0.56 to
-0.70 ns more than the least that its reads need at its own clock slew and output load
-(run record signoff-07), and the flow fails a layout whose lead falls under that
-minimum. The chip's clock does not reach these paths, which lie
+Liberty views, so the grade's SRAM timing rests on those arcs alone. In the grade's
+layout every macro's clock leads its capture registers by 0.95 to 1.10 ns, 0.29 to
+0.52 ns more than the least that its reads need at its own clock slew and output load
+(run signoff-08), and the flow fails a layout whose lead falls under that minimum. The chip's clock does not reach these paths, which lie
 wholly inside the block.
 
 Power
 ~~~~~
 
-Sign-off's power analysis gives 58.1 mW on the workload and 44.1 mW on the memory test
-at the typical corner (run release-1.3). It undercounts the SRAMs, because it weights
+Sign-off's power analysis gives 58.1 mW on the workload and 44.2 mW on the memory test
+at the typical corner (run signoff-08). It undercounts the SRAMs, because it weights
 each access energy of a macro's clock pin by the product of the enables' static
 probabilities as if they were independent, while the macro's enable is high exactly when
 a read or write is. From the bench's access counts and the Liberty's 68.9 pJ a read and
@@ -708,10 +705,10 @@ a read or write is. From the bench's access counts and the Liberty's 68.9 pJ a r
 and 42.0 mW during the memory test (4 a cycle), against 7.7 mW and 20.7 mW in sign-off's
 figures. Budget with the count figures: about 75 mW for the block on the workload and
 about 65 mW during the memory test, at the typical corner. The static IR drop (section
-Power), 0.14% and 0.12% of VDD in the two runs, comes out the same with the counted SRAM
-current, and with all eight macros as busy as the memory test's four, because the worst
-drop lies at standard cells away from the macros (run release-1.3, as in run record
-signoff-04 for release 1.2).
+Power), 0.09% and 0.11% of VDD in the two runs, comes out within 0.01 mV the same with
+the counted SRAM current, and with all eight macros as busy as the memory test's four,
+because the worst drop lies at standard cells away from the macros (run signoff-08, as
+in run record signoff-04 for release 1.2).
 
 The views of the grade are in ``build/handoff/cac_final_mbist_141/``, with the same
 files as those of the other revisions (section Views).
@@ -788,9 +785,9 @@ What a fix can take
 
 A metal fix spends the routed slack of the path that it joins. The table gives, for
 each stage, the worst path's setup slack at the slow corner and what one spare gate at
-the farthest allowed distance cost on it in the trial of run record eco-01 (a spare
-NAND2 wired into the net before the path's last register, on a copy of the routed
-layout).
+the farthest allowed distance cost on it in the metal fix trial of run signoff-08 (a
+spare NAND2 wired into the net before the path's last register, on a copy of the routed
+layout, as in run record eco-01).
 
 .. list-table::
    :header-rows: 1
@@ -801,40 +798,41 @@ layout).
      - Cost of a far spare (ns)
      - Slack after (ns)
    * - window, stage 2
-     - +0.422
-     - 0.789
-     - -0.367
+     - +0.397
+     - 0.799
+     - -0.402
    * - sharpness, stages 3 to 8
-     - +0.538 to +1.258
-     - 0.228 to 0.887
-     - -0.247 (stage 3) to +0.733
+     - +0.160 to +0.632
+     - 0.353 to 0.687
+     - -0.419 (stage 3) to +0.279
    * - vote, stages 9 and 10
-     - +0.613, +4.508
-     - 0.199, 0.680
-     - +0.413, +3.828
+     - +0.245, +4.108
+     - 0.311, 0.911
+     - -0.066, +3.198
    * - transfer, stages 11 to 14
-     - +1.057 to +2.199
-     - 0.263 to 0.541
-     - +0.641 to +1.664
+     - +0.968 to +2.521
+     - 0.196 to 0.446
+     - +0.771 to +2.096
    * - desaturation, stages 15 to 17
-     - +0.837 to +2.970
-     - 0.294 to 0.606
-     - +0.503 to +2.677
+     - +0.462 to +1.985
+     - 0.446 to 0.530
+     - +0.015 to +1.462
    * - SRAM capture
-     - +0.558
-     - 0.483
-     - +0.074
+     - +0.286
+     - 0.301
+     - -0.015
    * - line-store write data
-     - +0.360
-     - 0.597
-     - -0.237
-   * - frame control
-     - +0.936, +2.246
-     - 0.327, 0.195
-     - +0.609, +2.051
+     - +0.340
+     - 0.513
+     - -0.173
+   * - frame control, stage 1 and ungated
+     - +2.374, +0.683
+     - 0.262, 0.282
+     - +2.112, +0.401
 
-A fix in window stage 2, sharpness stage 3 or the line-store write data misses setup
-with the farthest spare. There it must use a spare near the path's source or shorten
-the path as it changes it, and it must be timed before it is taken. Vote stage 9 and
-the SRAM capture keep less than the 0.7 ns that a far spare can cost. A fix on the SRAM
-read path also eats into the SRAM lead's margin of 0.56 to 0.70 ns.
+A fix in window stage 2, sharpness stages 3, 4, 6 or 7, vote stage 9, the SRAM capture or
+the line-store write data misses setup with the farthest spare. There it must use a
+spare near the path's source or shorten the path as it changes it, and it must be timed
+before it is taken. Sharpness stages 5 and 8, desaturation stage 16 and the ungated
+frame control keep less than the 0.7 ns that a far spare can cost. A fix on the SRAM
+read path also eats into the SRAM lead's margin of 0.29 to 0.52 ns.

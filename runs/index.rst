@@ -3,11 +3,8 @@ Runs
 
 One row per run. Slack is at the slow corner for setup and the fast corner for hold, in
 ns, as the stage reports it. Area is the standard-cell area without the macros.
-``signoff.csv`` holds the figures that run release-1.1 (commit 6b58ef7) recorded for all
-four revisions, which the sign-off command's record check compares every later run
-with. Release 1.0's rows are those of run release-1.0, unchanged, and runs release-1.1.1
-and release-1.2 recorded every figure again as it stands. The speed grade's rows come
-from run release-1.2, and release 1.3's from run release-1.3.
+``signoff.csv`` holds the figures that run signoff-08 (commit 3e9969b) recorded for all
+five revisions, which the sign-off command's record check compares every later run with.
 
 .. list-table::
    :header-rows: 1
@@ -345,3 +342,15 @@ from run release-1.2, and release 1.3's from run release-1.3.
      - 0
      - 698,109 (grade, spare cells included)
      - :doc:`release-1.3`
+   * - signoff-08
+     - 5e6aea2 to 3e9969b
+     - the status transfer's and the waiting set's mend; all five laid out again, the
+       grade's ECO with a larger launch leaf; clean run of 3e9969b, SIGNOFF PASS for all
+       five, routed netlists proven equal to the RTL
+     - +0.134 (grade)
+     - 0.00
+     - +0.039 (grade)
+     -
+     - 0
+     - 700,302 (grade, spare cells included)
+     - :doc:`signoff-08-status-mend`

@@ -4,38 +4,38 @@ cac,bench_latency_cycles,19
 cac,bench_pixels_per_clock,1
 cac,bench_workload_end_ns,362322
 cac,bench_workload_start_ns,1264
-cac,cell_area_um2,607982
+cac,cell_area_um2,604411
 cac,core_area_um2,2.23983e+06
 cac,die_area_um2,2.30707e+06
-cac,excepted_endpoints,9916
+cac,excepted_endpoints,9892
 cac,exceptions,12
-cac,hold_slack_ns,0.082066
+cac,hold_slack_ns,0.077862
 cac,max_delays_ns,8.5
 cac,period_ns,8.51
-cac,power_mw,42.4574
-cac,setup_slack_ns,0.881526
-cac,synth_cells,27205
-cac,timed_endpoints,30108
-cac,wire_length_um,2.4067e+06
+cac,power_mw,41.3271
+cac,setup_slack_ns,0.906888
+cac,synth_cells,27231
+cac,timed_endpoints,30086
+cac,wire_length_um,2.37373e+06
 cac_final,bench_cycles,42547
 cac_final,bench_latency_cycles,19
 cac_final,bench_pixels_per_clock,1
 cac_final,bench_workload_end_ns,362483
 cac_final,bench_workload_start_ns,1425
-cac_final,cell_area_um2,636386
+cac_final,cell_area_um2,632721
 cac_final,core_area_um2,2.23983e+06
 cac_final,die_area_um2,2.30707e+06
-cac_final,excepted_endpoints,10558
+cac_final,excepted_endpoints,10534
 cac_final,exceptions,12
-cac_final,hold_slack_ns,0.085643
-cac_final,logic_growth,1.08002
+cac_final,hold_slack_ns,0.071926
+cac_final,logic_growth,1.07949
 cac_final,max_delays_ns,8.5
 cac_final,period_ns,8.51
-cac_final,power_mw,44.2799
-cac_final,setup_slack_ns,0.99465
-cac_final,synth_cells,29466
-cac_final,timed_endpoints,31750
-cac_final,wire_length_um,2.48174e+06
+cac_final,power_mw,43.457
+cac_final,setup_slack_ns,0.687672
+cac_final,synth_cells,29477
+cac_final,timed_endpoints,31728
+cac_final,wire_length_um,2.45851e+06
 cac_final_mbist,bench_cycles,42547
 cac_final_mbist,bench_latency_cycles,19
 cac_final_mbist,bench_pixels_per_clock,1
@@ -43,20 +43,20 @@ cac_final_mbist,bench_power_end_ns,363828
 cac_final_mbist,bench_power_start_ns,0
 cac_final_mbist,bench_workload_end_ns,362483
 cac_final_mbist,bench_workload_start_ns,1425
-cac_final_mbist,cell_area_um2,666856
+cac_final_mbist,cell_area_um2,671898
 cac_final_mbist,core_area_um2,2.23983e+06
 cac_final_mbist,die_area_um2,2.30707e+06
-cac_final_mbist,excepted_endpoints,11308
+cac_final_mbist,excepted_endpoints,11284
 cac_final_mbist,exceptions,12
-cac_final_mbist,hold_slack_ns,0.08228
-cac_final_mbist,logic_growth,1.06043
+cac_final_mbist,hold_slack_ns,0.092834
+cac_final_mbist,logic_growth,1.05977
 cac_final_mbist,max_delays_ns,8.5
 cac_final_mbist,period_ns,8.51
-cac_final_mbist,power_mw,44.4275
-cac_final_mbist,setup_slack_ns,0.171172
-cac_final_mbist,synth_cells,31207
-cac_final_mbist,timed_endpoints,33166
-cac_final_mbist,wire_length_um,2.5796e+06
+cac_final_mbist,power_mw,43.5834
+cac_final_mbist,setup_slack_ns,0.103901
+cac_final_mbist,synth_cells,31185
+cac_final_mbist,timed_endpoints,33144
+cac_final_mbist,wire_length_um,2.51111e+06
 cac_final_mbist_141,bench_cycles,42570
 cac_final_mbist_141,bench_latency_cycles,19
 cac_final_mbist_141,bench_pixels_per_clock,1
@@ -64,20 +64,20 @@ cac_final_mbist_141,bench_power_end_ns,303509
 cac_final_mbist_141,bench_power_start_ns,0
 cac_final_mbist_141,bench_workload_end_ns,302211
 cac_final_mbist_141,bench_workload_start_ns,1400
-cac_final_mbist_141,cell_area_um2,698109
+cac_final_mbist_141,cell_area_um2,700302
 cac_final_mbist_141,core_area_um2,2.23983e+06
 cac_final_mbist_141,die_area_um2,2.30707e+06
-cac_final_mbist_141,excepted_endpoints,11396
+cac_final_mbist_141,excepted_endpoints,11372
 cac_final_mbist_141,exceptions,12
-cac_final_mbist_141,hold_slack_ns,0.030164
-cac_final_mbist_141,logic_growth,1.01769
+cac_final_mbist_141,hold_slack_ns,0.038761
+cac_final_mbist_141,logic_growth,1.01377
 cac_final_mbist_141,max_delays_ns,7
 cac_final_mbist_141,period_ns,7.09
-cac_final_mbist_141,power_mw,58.1086
-cac_final_mbist_141,setup_slack_ns,0.357908
-cac_final_mbist_141,synth_cells,31803
-cac_final_mbist_141,timed_endpoints,33430
-cac_final_mbist_141,wire_length_um,2.90203e+06
+cac_final_mbist_141,power_mw,58.0526
+cac_final_mbist_141,setup_slack_ns,0.134047
+cac_final_mbist_141,synth_cells,31710
+cac_final_mbist_141,timed_endpoints,33408
+cac_final_mbist_141,wire_length_um,2.97047e+06
 cac_mbist,bench_cycles,42528
 cac_mbist,bench_latency_cycles,19
 cac_mbist,bench_pixels_per_clock,1
@@ -85,17 +85,17 @@ cac_mbist,bench_power_end_ns,363666
 cac_mbist,bench_power_start_ns,0
 cac_mbist,bench_workload_end_ns,362322
 cac_mbist,bench_workload_start_ns,1264
-cac_mbist,cell_area_um2,639162
+cac_mbist,cell_area_um2,646964
 cac_mbist,core_area_um2,2.23983e+06
 cac_mbist,die_area_um2,2.30707e+06
-cac_mbist,excepted_endpoints,10666
+cac_mbist,excepted_endpoints,10642
 cac_mbist,exceptions,12
-cac_mbist,hold_slack_ns,0.084161
-cac_mbist,logic_growth,1.06283
+cac_mbist,hold_slack_ns,0.065045
+cac_mbist,logic_growth,1.06363
 cac_mbist,max_delays_ns,8.5
 cac_mbist,period_ns,8.51
-cac_mbist,power_mw,43.5564
-cac_mbist,setup_slack_ns,1.08505
-cac_mbist,synth_cells,28907
-cac_mbist,timed_endpoints,31524
-cac_mbist,wire_length_um,2.58259e+06
+cac_mbist,power_mw,43.4499
+cac_mbist,setup_slack_ns,0.805405
+cac_mbist,synth_cells,28949
+cac_mbist,timed_endpoints,31502
+cac_mbist,wire_length_um,2.54116e+06
