@@ -129,5 +129,13 @@ window stage 2, against the placed bar of -0.35 ns, and 5 of the band's register
 it after the tree, with the band's rows 97.0% in use. CI passed on a clean clone of
 3e9969b in 1,100 s.
 
-Not run here: the density deck. The release bars (``signoff run --release``) ran on
-this build after the run; their results are in the README.
+The release bars (``signoff run --release``) then ran on this build, side by side at 2
+and 3 threads each::
+
+    SIGNOFF PASS cac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cac_final: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cac_mbist: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cac_final_mbist: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cac_final_mbist_141: 31 passed; not applicable: rebuilt, levels, faults
+
+Not run here: the density deck.
