@@ -311,8 +311,8 @@ empty in the block, and every other layer's global figure is the chip's average,
 which this block is one part. The block's sign-off therefore runs the kit's main and
 extra rule decks but not the density deck. The deck was last run on the two revisions of
 release 1.0 in run release-1.0-rc1 (commit 7312729), on the release's layouts, and has
-not been run on the test revisions or on any layout after release 1.3. Every window rule passed there, and the
-global figures were as follows.
+not been run on the test revisions or on any layout after release 1.3. Every window rule
+passed there, and the global figures were as follows.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +428,9 @@ block. No chip wire may cross the block on those layers. TopMetal1 carries only 
 grid's straps, which are the VDD and VSS pins.
 
 The netlist holds every cell that has a signal pin, including the antenna diodes
-(``sg13g2_antennanp``), of which run signoff-08 placed 1,067 in the base. Only the fill cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8`` are
-left out, since they have supply pins alone. The layout has no tap cells. The parasitics
+(``sg13g2_antennanp``), of which run signoff-08 placed 1,067 in the base. Only the fill
+cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8`` are left out, since they have supply
+pins alone. The layout has no tap cells. The parasitics
 name exactly the instances of the netlist, so an integrator reads ``cac.v``, links it
 and reads each corner's SPEF onto the instance of ``cac`` with no warning. The hand-off
 check fails on any instance that is missing on either side, and on any driver without
@@ -690,8 +691,8 @@ macro is clocked ahead of its capture registers (specification, section Speed gr
 Liberty views, so the grade's SRAM timing rests on those arcs alone. In the grade's
 layout every macro's clock leads its capture registers by 0.95 to 1.10 ns, 0.29 to
 0.52 ns more than the least that its reads need at its own clock slew and output load
-(run signoff-08), and the flow fails a layout whose lead falls under that minimum. The chip's clock does not reach these paths, which lie
-wholly inside the block.
+(run signoff-08), and the flow fails a layout whose lead falls under that minimum. The
+chip's clock does not reach these paths, which lie wholly inside the block.
 
 Power
 ~~~~~
