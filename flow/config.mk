@@ -111,20 +111,21 @@ export CAC_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 # a channel, whose nets then ran round the SRAMs; the tree's repair and
 # the ECO on extracted wires close the grade without it. The ECO keeps
 # the reset release nets out of its repair (eco.tcl).
-# Without that repair, the tree's repair is the last before routing, so it
-# and the ECO keep 0.3 ns in hand for what routing adds (cts_repair.tcl,
-# eco.tcl): with 0.1 ns a write-data path that crosses the bank twice routed
-# at -0.04 ns, which the ECO could not win back. The tree's repair moves
+# Without that repair, the tree's repair is the last before routing. It
+# keeps 1.0 ns in hand (cts_repair.tcl): 0.3 ns for what routing adds, which
+# on the pixel band's stages reached 0.3 to 0.55 ns, and 0.7 ns for what a
+# one-gate metal fix with a far spare costs a stage (run record eco-01). The
+# ECO keeps the 0.7 ns (eco.tcl). With 0.3 ns for both, eight stages could
+# not take the far spare (run record signoff-09). The tree's repair moves
 # registers away from their leaves to make room, so leaves that end up slow
 # get larger buffers or a buffer of their own for the far registers
-# (cts_repair.tcl). Where the ECO's repair still leaves an end short, the
-# launch register's leaf gets a larger buffer (eco.tcl).
+# (cts_repair.tcl).
 ifeq ($(FLOW_VARIANT),final_mbist_141)
 export SKIP_INCREMENTAL_REPAIR = 1
 export CAC_ECO_KEEP_RESET_TREES = 1
-export CAC_REPAIR_SETUP_MARGIN = 0.3
+export CAC_REPAIR_SETUP_MARGIN = 1.0
+export CAC_ECO_SETUP_MARGIN = 0.7
 export CAC_LEAF_SLEW = 0.15
-export CAC_ECO_LAUNCH_LEAVES = 1
 endif
 
 # Stage inputs

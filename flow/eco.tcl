@@ -3,7 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CAC_REPAIR_SETUP_MARGIN)]} {
+if {[info exists ::env(CAC_ECO_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(CAC_ECO_SETUP_MARGIN)
+} elseif {[info exists ::env(CAC_REPAIR_SETUP_MARGIN)]} {
     set ::env(SETUP_SLACK_MARGIN) $::env(CAC_REPAIR_SETUP_MARGIN)
 }
 
@@ -160,7 +162,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 # gated branch reached a register of sharpness stage 3's worst path 0.25 ns
 # after the stage's own, through a leaf of drive 4 with eight registers.
 # Each such leaf gets the next larger buffer, setup is repaired again, and the
-# hold repair below takes up what the earlier launch costs.
+# hold repair below takes up what the earlier launch costs. No revision sets
+# CAC_ECO_LAUNCH_LEAVES now that the grade's tree repair keeps more in hand.
 if {[info exists ::env(CAC_ECO_LAUNCH_LEAVES)]} {
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set leaves [dict create]
