@@ -33,7 +33,7 @@ UTILIZATION_final_mbist_141 := 57
 .PHONY: layout-base_mbist layout-final_mbist signoff-base_mbist signoff-final_mbist released-layouts test-power
 .PHONY: released-layout-base_mbist released-layout-final_mbist
 .PHONY: grade-source eco-patch-grade layout-final_mbist_141 signoff-final_mbist_141 ci-final_mbist_141 sram-power
-.PHONY: metal-fix-trial
+.PHONY: metal-fix-trial grade-floor grade-floor-bad
 
 # Final revision's sources
 # The patch applies to copies of rtl/, model/, tb/ and design.json, so the base
@@ -219,6 +219,8 @@ signoff-final_mbist_141: layout-final_mbist_141 layout-base
 	$(MAKE) --no-print-directory test-power REVISION=final_mbist_141
 	$(MAKE) --no-print-directory sram-power REVISION=final_mbist_141
 	$(MAKE) --no-print-directory metal-fix-trial
+	$(MAKE) --no-print-directory grade-floor-bad
+	$(MAKE) --no-print-directory grade-floor
 
 signoff: signoff-base signoff-final signoff-base_mbist signoff-final_mbist signoff-final_mbist_141
 
@@ -305,6 +307,29 @@ metal-fix-trial:
 	python3 scripts/metal_fix_table.py --trial $(METAL_FIX_DIR)/metal_fix.tsv \
 	    --start-signoff $(METAL_FIX_SIGNOFF)_start --trial-signoff $(METAL_FIX_SIGNOFF) \
 	    --cost $(METAL_FIX_COST_NS) --out $(METAL_FIX_DIR)/metal_fix_table.txt
+
+# The speed grade against release 1.3's layout: the placed design's worst
+# setup slack, the SRAM capture registers left out, and each stage's slack
+# after the far spare of the metal fix trial (signoff/grade_floor.tsv). The
+# bad input is the placed report and trial table of run signoff-08's layout,
+# which fell behind on seven stages of the trial.
+GRADE_FLOOR := signoff/grade_floor.tsv
+GRADE_FLOOR_BAD := tests/cases/grade_floor
+GRADE_PLACED_REPORT := build/flow/cac_final_mbist_141/stages_placed.txt
+
+grade-floor:
+	$(MAKE) --no-print-directory -f flow/flow.mk stages REVISION=final_mbist_141
+	python3 scripts/check_grade_floor.py --floor $(GRADE_FLOOR) --placed $(GRADE_PLACED_REPORT) \
+	    --trial $(METAL_FIX_DIR)/metal_fix_table.txt
+
+grade-floor-bad:
+	@mkdir -p build/checks
+	@if python3 scripts/check_grade_floor.py --floor $(GRADE_FLOOR) --placed $(GRADE_FLOOR_BAD)/stages_placed.txt \
+	    --trial $(GRADE_FLOOR_BAD)/metal_fix_table.txt > build/checks/grade_floor_bad.log; then \
+	    echo "grade-floor-bad: run signoff-08's layout passed"; exit 1; fi
+	@grep -q "FAIL: worse than release 1.3" build/checks/grade_floor_bad.log || \
+	    { cat build/checks/grade_floor_bad.log; echo "grade-floor-bad: failed without a finding"; exit 1; }
+	@echo "grade-floor-bad: fails as it must: $$(grep FAIL build/checks/grade_floor_bad.log)"
 
 # Views for the chip's integration, read back and checked
 # Each revision's views are read back, and each check must fail on its bad input.
