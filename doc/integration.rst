@@ -428,7 +428,7 @@ block. No chip wire may cross the block on those layers. TopMetal1 carries only 
 grid's straps, which are the VDD and VSS pins.
 
 The netlist holds every cell that has a signal pin, including the antenna diodes
-(``sg13g2_antennanp``), of which run signoff-08 placed 1,067 in the base. Only the fill
+(``sg13g2_antennanp``), of which run signoff-09 placed 1,067 in the base. Only the fill
 cells ``sg13g2_fill_1``, ``_2``, ``_4`` and ``_8`` are left out, since they have supply
 pins alone. The layout has no tap cells. The parasitics
 name exactly the instances of the netlist, so an integrator reads ``cac.v``, links it
@@ -450,7 +450,7 @@ Scan test
 
 Every flip-flop is a scan flip-flop on one of eight chains. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` and never changes clock. The lengths come from each
-revision's stitching report in run signoff-08. The final revision is stitched anew by
+revision's stitching report in run signoff-09. The final revision is stitched anew by
 the same flow, so its chains are longer by the flip-flops that it adds. The test
 revisions are stitched in the same way, and their chains also hold the flip-flops of the
 memory test, so their lengths are those of each test revision's own stitching report.
@@ -677,9 +677,9 @@ needs 29 cycles. The memory test takes 145.3 us, and a test program waits up to 
 for ``BUSY`` to fall. It tests the arrays at speed only when the chip drives ``clk_pix``
 at 141.0 MHz.
 
-The grade's registers see ``clk_pix`` 1.67 to 2.01 ns after the port at the slow corner,
+The grade's registers see ``clk_pix`` 1.65 to 1.93 ns after the port at the slow corner,
 against 1.51 to 1.79 ns in ``final_mbist`` (clock branch reports after the ECO, run
-signoff-08), so its outputs do not change at the same time after the clock edge. The
+signoff-09), so its outputs do not change at the same time after the clock edge. The
 chip must time the grade with its own views, not with ``final_mbist``'s.
 
 SRAM timing
@@ -689,26 +689,26 @@ At 7.09 ns the SRAM's read into its capture register meets setup only because ea
 macro is clocked ahead of its capture registers (specification, section Speed grade
 141 MHz). The kit gives no minimum cycle time for the macro beyond the arcs of its
 Liberty views, so the grade's SRAM timing rests on those arcs alone. In the grade's
-layout every macro's clock leads its capture registers by 0.95 to 1.10 ns, 0.29 to
-0.52 ns more than the least that its reads need at its own clock slew and output load
-(run signoff-08), and the flow fails a layout whose lead falls under that minimum. The
+layout every macro's clock leads its capture registers by 0.97 to 1.03 ns, 0.32 to
+0.47 ns more than the least that its reads need at its own clock slew and output load
+(run signoff-09), and the flow fails a layout whose lead falls under that minimum. The
 chip's clock does not reach these paths, which lie wholly inside the block.
 
 Power
 ~~~~~
 
-Sign-off's power analysis gives 58.1 mW on the workload and 44.2 mW on the memory test
-at the typical corner (run signoff-08). It undercounts the SRAMs, because it weights
+Sign-off's power analysis gives 56.9 mW on the workload and 44.2 mW on the memory test
+at the typical corner (run signoff-09). It undercounts the SRAMs, because it weights
 each access energy of a macro's clock pin by the product of the enables' static
 probabilities as if they were independent, while the macro's enable is high exactly when
 a read or write is. From the bench's access counts and the Liberty's 68.9 pJ a read and
 80.0 pJ a write, the eight SRAMs take 24.75 mW on the workload (2.47 accesses a cycle)
 and 42.0 mW during the memory test (4 a cycle), against 7.7 mW and 20.7 mW in sign-off's
-figures. Budget with the count figures: about 75 mW for the block on the workload and
+figures. Budget with the count figures: about 74 mW for the block on the workload and
 about 65 mW during the memory test, at the typical corner. The static IR drop (section
-Power), 0.09% and 0.11% of VDD in the two runs, comes out within 0.01 mV the same with
+Power), 0.08% and 0.13% of VDD in the two runs, comes out within 0.01 mV the same with
 the counted SRAM current, and with all eight macros as busy as the memory test's four,
-because the worst drop lies at standard cells away from the macros (run signoff-08, as
+because the worst drop lies at standard cells away from the macros (run signoff-09, as
 in run record signoff-04 for release 1.2).
 
 The views of the grade are in ``build/handoff/cac_final_mbist_141/``, with the same
@@ -786,7 +786,7 @@ What a fix can take
 
 A metal fix spends the routed slack of the path that it joins. The table gives, for
 each stage, the worst path's setup slack at the slow corner and what one spare gate at
-the farthest allowed distance cost on it in the metal fix trial of run signoff-08 (a
+the farthest allowed distance cost on it in the metal fix trial of run signoff-09 (a
 spare NAND2 wired into the net before the path's last register, on a copy of the routed
 layout, as in run record eco-01).
 
@@ -799,41 +799,41 @@ layout, as in run record eco-01).
      - Cost of a far spare (ns)
      - Slack after (ns)
    * - window, stage 2
-     - +0.397
-     - 0.799
-     - -0.402
+     - +0.550
+     - 0.284
+     - +0.266
    * - sharpness, stages 3 to 8
-     - +0.160 to +0.632
-     - 0.353 to 0.687
-     - -0.419 (stage 3) to +0.279
+     - +0.288 to +1.386
+     - 0.095 to 0.745
+     - -0.423 (stage 3), -0.149 (stage 7), +0.318 to +1.041 (the others)
    * - vote, stages 9 and 10
-     - +0.245, +4.108
-     - 0.311, 0.911
-     - -0.066, +3.198
+     - +0.136, +4.250
+     - 0.277, 0.966
+     - -0.141, +3.284
    * - transfer, stages 11 to 14
-     - +0.968 to +2.521
-     - 0.196 to 0.446
-     - +0.771 to +2.096
+     - +1.117 to +2.374
+     - 0.191 to 0.426
+     - +0.926 to +1.948
    * - desaturation, stages 15 to 17
-     - +0.462 to +1.985
-     - 0.446 to 0.530
-     - +0.015 to +1.462
+     - +0.793 to +2.511
+     - 0.438 to 0.625
+     - +0.319 to +1.886
    * - SRAM capture
-     - +0.286
-     - 0.301
-     - -0.015
+     - +0.322
+     - 0.187
+     - +0.135
    * - line-store write data
-     - +0.340
-     - 0.513
-     - -0.173
+     - +0.417
+     - 0.519
+     - -0.102
    * - frame control, stage 1 and ungated
-     - +2.374, +0.683
-     - 0.262, 0.282
-     - +2.112, +0.401
+     - +2.387, +0.857
+     - 0.220, 0.240
+     - +2.167, +0.617
 
-A fix in window stage 2, sharpness stages 3, 4, 6 or 7, vote stage 9, the SRAM capture or
-the line-store write data misses setup with the farthest spare. There it must use a
-spare near the path's source or shorten the path as it changes it, and it must be timed
-before it is taken. Sharpness stages 5 and 8, desaturation stage 16 and the ungated
-frame control keep less than the 0.7 ns that a far spare can cost. A fix on the SRAM
-read path also eats into the SRAM lead's margin of 0.29 to 0.52 ns.
+A fix in sharpness stage 3 or 7, vote stage 9 or the line-store write data misses setup
+with the farthest spare. There it must use a spare near the path's source or shorten
+the path as it changes it, and it must be timed before it is taken. Window stage 2,
+sharpness stage 8 and the SRAM capture keep less than the 0.7 ns that a far spare can
+cost, so a fix there must be timed too. A fix on the SRAM read path also
+eats into the SRAM lead's margin.

@@ -1254,10 +1254,17 @@ capture, of the line-store write data and of the frame control, and puts between
 the spare NAND2 of the cluster farthest from the endpoint's driver within the 120 um
 rule, as the router routes it. Sign-off times the copy with its late derate, under a
 configuration whose ``[frozen]`` table keeps the base layers, and the trial records the
-slack lost. The trial keeps timing, not function. Each stage's routed slack should cover that cost, so that a one-gate
-fix on any stage can close. A stage that does not is listed with its figure in the
-README and the integration notes. Run record eco-01 gives the trial's figures, and the
-copy is not handed off.
+slack lost. The trial keeps timing, not function. Each stage's routed slack should
+cover that cost, so that a one-gate fix on any stage can close. A stage that does not is
+listed with its figure in the README and the integration notes. Run record eco-01 gives
+the trial's figures on release 1.3's layout, and the copy is not handed off.
+
+A later layout of the grade must not fall behind release 1.3's. Its placed slack must
+be -0.703 ns or better, and after the far spare a stage that met setup on release 1.3's
+layout must still meet it, while one that missed must miss by no more (window stage 2
+-0.367 ns, sharpness stage 3 -0.247 ns, line-store write data -0.237 ns). The own check
+``grade-floor`` holds every layout of the grade to these figures
+(``signoff/grade_floor.tsv``).
 
 Causes of place-05's losses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1303,18 +1310,20 @@ Closure
 
 The grade is closed when sign-off passes in ``func`` and ``shift`` at the slow, typical
 and fast corners, ``signoff run --release`` passes, and every own check passes, the SRAM
-lead check included. Release 1.2 left each SRAM only 0.22 ns above its least lead, and
+lead check and ``grade-floor`` included. Release 1.2 left each SRAM only 0.22 ns above its least lead, and
 the clock tree of the new netlist must still keep every SRAM above it. Violations left
 on the routed database are fixed by the flow's scripted ECO. Sign-off's structure check
 gets an allow entry for the spare cells only where it reports them, because an entry
 that matches nothing fails. It reports none, and neither do the equivalence, crossing
 and constraint checks (run record signoff-07).
 
-Two more settings of the grade came out of its first layouts (run record signoff-07).
-Without the repair after global routing, the tree's repair is the last one before
-routing, so it and the ECO keep 0.3 ns of setup in hand instead of 0.1 ns: with
-0.1 ns a write-data path that crosses the bank twice routed at -0.04 ns. The tree's
-repair also makes room in the band's full rows by moving registers, some across an SRAM
+Two more settings of the grade came out of its layouts. Without the repair after global
+routing, the tree's repair is the last one before routing, so it keeps 1.0 ns of setup
+in hand instead of 0.1 ns, and the ECO 0.7 ns. Routing took 0.3 to 0.55 ns from the
+pixel band's stages, and a one-gate metal fix with a far spare costs up to about 0.7 ns
+(section What a metal fix costs). With 0.3 ns for both, the grade's layout of the mended
+RTL left eight stages that could not take a far spare, and with 1.0 ns four (run record
+signoff-09). The tree's repair also makes room in the band's full rows by moving registers, some across an SRAM
 row, after the tree was built for their places. Their leaf wires then ran over 200 um
 and gave clock slews of 0.36 ns at the typical corner, against sign-off's 150 ps. After
 the repair, every leaf whose slew at a register is over 0.15 ns on placement estimates

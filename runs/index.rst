@@ -3,7 +3,7 @@ Runs
 
 One row per run. Slack is at the slow corner for setup and the fast corner for hold, in
 ns, as the stage reports it. Area is the standard-cell area without the macros.
-``signoff.csv`` holds the figures that run signoff-08 (commit 3e9969b) recorded for all
+``signoff.csv`` holds the figures that run signoff-09 (commit 61f1256) recorded for all
 five revisions, which the sign-off command's record check compares every later run with.
 
 .. list-table::
@@ -354,3 +354,15 @@ five revisions, which the sign-off command's record check compares every later r
      - 0
      - 700,302 (grade, spare cells included)
      - :doc:`signoff-08-status-mend`
+   * - signoff-09
+     - 1070fee to 61f1256
+     - the grade held to release 1.3's placed slack and metal fix trial: twelve layout
+       trials through the ECO, the tree's repair keeping 1.0 ns and the ECO 0.7 ns; clean
+       run of 61f1256, SIGNOFF PASS for all five, grade-floor missed on three stages
+     - +0.136 (grade)
+     - 0.00
+     - +0.061 (grade)
+     -
+     - 0
+     - 697,874 (grade, spare cells included)
+     - :doc:`signoff-09-grade-floor`

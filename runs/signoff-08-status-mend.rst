@@ -124,9 +124,11 @@ farthest spare, against three in release 1.3's layout::
     (-0.111), u_vote stage 9 (-0.066), u_line_buffer u_capture_gate (-0.015),
     u_line_buffer u_write_gate (-0.173)
 
-The step report of the grade gives -0.971 ns after global placement, before repair, on
-window stage 2, against the placed bar of -0.35 ns, and 5 of the band's registers outside
-it after the tree, with the band's rows 97.0% in use. CI passed on a clean clone of
+The step report of the grade gives -0.971 ns on window stage 2 after global placement,
+before the placer's electrical repair and legalization, and 5 of the band's registers
+outside the band after the tree, with the band's rows 97.0% in use. The placed bar is
+read on the placed design (``make -f flow/flow.mk stages``), where this layout gives
+-0.402 ns on window stage 2 (run record signoff-09). CI passed on a clean clone of
 3e9969b in 1,100 s.
 
 The release bars (``signoff run --release``) then ran on this build, side by side at 2

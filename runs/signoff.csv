@@ -64,20 +64,20 @@ cac_final_mbist_141,bench_power_end_ns,303509
 cac_final_mbist_141,bench_power_start_ns,0
 cac_final_mbist_141,bench_workload_end_ns,302211
 cac_final_mbist_141,bench_workload_start_ns,1400
-cac_final_mbist_141,cell_area_um2,700302
+cac_final_mbist_141,cell_area_um2,697874
 cac_final_mbist_141,core_area_um2,2.23983e+06
 cac_final_mbist_141,die_area_um2,2.30707e+06
 cac_final_mbist_141,excepted_endpoints,11372
 cac_final_mbist_141,exceptions,12
-cac_final_mbist_141,hold_slack_ns,0.038761
+cac_final_mbist_141,hold_slack_ns,0.061023
 cac_final_mbist_141,logic_growth,1.01377
 cac_final_mbist_141,max_delays_ns,7
 cac_final_mbist_141,period_ns,7.09
-cac_final_mbist_141,power_mw,58.0526
-cac_final_mbist_141,setup_slack_ns,0.134047
+cac_final_mbist_141,power_mw,56.9346
+cac_final_mbist_141,setup_slack_ns,0.13604
 cac_final_mbist_141,synth_cells,31710
 cac_final_mbist_141,timed_endpoints,33408
-cac_final_mbist_141,wire_length_um,2.97047e+06
+cac_final_mbist_141,wire_length_um,2.75072e+06
 cac_mbist,bench_cycles,42528
 cac_mbist,bench_latency_cycles,19
 cac_mbist,bench_pixels_per_clock,1
