@@ -185,6 +185,11 @@ After the far spare, sign-off's timer::
 The grade misses ``grade-floor`` on sharpness stages 3 and 7 and vote stage 9, which
 stand in ``signoff/pending``. The step report of the grade's layout gives 4 of the
 band's registers outside the band after the tree, with the band's rows 96.7% in use.
-CI passed on a clean clone of 61f1256 in 1,366 s.
+CI passed on a clean clone of 61f1256 in 1,366 s, and on one of a91d623 in 1,200 s.
 
-Not run here: the release bars (``signoff run --release``) and the density deck.
+The release bars then ran on the grade of this build at 8 threads::
+
+    SIGNOFF PASS cac_final_mbist_141: 31 passed; not applicable: rebuilt, levels, faults
+
+They were not run again on the other four, whose routed DEFs are those of run
+signoff-08, where they passed. Not run here: the density deck.
