@@ -835,5 +835,7 @@ A fix in sharpness stage 3 or 7, vote stage 9 or the line-store write data misse
 with the farthest spare. There it must use a spare near the path's source or shorten
 the path as it changes it, and it must be timed before it is taken. Window stage 2,
 sharpness stage 8 and the SRAM capture keep less than the 0.7 ns that a far spare can
-cost, so a fix there must be timed too. A fix on the SRAM read path also
+cost, so a fix there must be timed too. The cost depends on the path and the spare: over
+the trial layouts of run record eco-02 it ranged from 0.71 to 1.20 ns on sharpness stage
+3 and from 0.27 to 0.72 ns on vote stage 9. A fix on the SRAM read path also
 eats into the SRAM lead's margin.

@@ -366,3 +366,15 @@ five revisions, which the sign-off command's record check compares every later r
      - 0
      - 697,874 (grade, spare cells included)
      - :doc:`signoff-09-grade-floor`
+   * - eco-02
+     - on 61f1256
+     - the grade's short stages given later capture clocks by delay cells, in the ECO
+       and ahead of the tree's repair; 32 trials through the ECO and the metal fix
+       trial, none taken
+     - +0.23 (best trial)
+     - 0.00
+     - +0.09
+     -
+     -
+     -
+     - :doc:`eco-02-capture-delay`
