@@ -100,6 +100,14 @@ reads about 0.1 ns under sign-off's, except where sign-off is named.
      -
      -
      - setup missed after the ECO
+   * - tree, 53 registers of ``u_transfer``, ``u_vote``, ``u_desat`` and ``u_cfg_sync``
+       with over 2 ns of setup slack moved out of the band first (3,366 um2),
+       without and with delay cells at bar 1.3 ns
+     - -0.03, +0.20 / +0.09
+     - -0.032, -0.541 and +0.198, -0.635
+     - +0.237, -0.683 and +0.421, -0.389
+     - +0.084, -0.333 and +0.226, -0.392
+     - write data -0.886 and -0.651
 
 Cause
 -----
@@ -119,6 +127,8 @@ is worst and with the spare that the trial finds for it: over these layouts 0.71
 whichever path is worst, sharpness stage 3 would need about 1.0 ns of routed slack and
 vote stage 9 about 0.7 ns, against +0.288 and +0.136 ns now.
 
-Not done: moving logic out of the pixel band to give its rows room, which changes the
-placement of every band stage. The trial scripts were copies of the flow's ECO and tree
+Not done: moving more of the band's logic out, or making the band's placement region
+hold less, to give its rows room. Either changes the placement of every band stage, and
+the 53 registers moved in the last trial freed 1% of the band without lifting the
+stages. The trial scripts were copies of the flow's ECO and tree
 steps and are not kept in the tree, since no layout of them was taken.

@@ -369,7 +369,7 @@ five revisions, which the sign-off command's record check compares every later r
    * - eco-02
      - on 61f1256
      - the grade's short stages given later capture clocks by delay cells, in the ECO
-       and ahead of the tree's repair; 32 trials through the ECO and the metal fix
+       and ahead of the tree's repair; 34 trials through the ECO and the metal fix
        trial, none taken
      - +0.23 (best trial)
      - 0.00
