@@ -32,8 +32,8 @@ slack, the shortest of ``buf_2``, ``dlygate4sd1``, ``dlygate4sd2`` and ``dlygate
 that lifted it to the bar, within the slack of the paths it launches and the hold slack
 at its D and scan inputs, with one cell for the registers of a leaf that lie close
 together. The ECO's first trials chained ``buf_2`` or ``buf_1`` cells instead, on the
-registers of every pixel unit, and the next ones held hold at D alone or not at all. The
-first set ran in the ECO on the routed database of run signoff-09, the second in the
+registers of every pixel unit, and some of the next ones left out the hold limit or
+held it at D alone. The first set ran in the ECO on the routed database of run signoff-09, the second in the
 tree's step ahead of its repair, on run signoff-09's placed design. Each was carried
 through routing, the ECO and the metal fix trial. Figures are the own timer's, which
 reads about 0.1 ns under sign-off's, except where sign-off is named.
@@ -129,6 +129,6 @@ vote stage 9 about 0.7 ns, against +0.288 and +0.136 ns now.
 
 Not done: moving more of the band's logic out, or making the band's placement region
 hold less, to give its rows room. Either changes the placement of every band stage, and
-the 53 registers moved in the last trial freed 1% of the band without lifting the
-stages. The trial scripts were copies of the flow's ECO and tree
-steps and are not kept in the tree, since no layout of them was taken.
+the 53 registers moved in the last trials freed 1% of the band without lifting the
+stages. The trial scripts were copies of the flow's ECO and tree steps and are not kept
+in the tree, since no layout of them was taken.
