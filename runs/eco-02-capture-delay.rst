@@ -116,7 +116,8 @@ The pixel band has no room round the sharpness lanes once the tree's repair is d
 Round the worst register of sharpness stage 3 (x 1254 um, y 595 um), each of the 22 rows
 within 40 um had 0 to 2.4 um free over 240 um of its length, where a delay cell needs 2.4
 to 4.3 um. Placed by the legalizer, the cells landed up to 690 um from their registers,
-and the hold repair that followed put buffers as far off, on shared data nets. With room
+and the hold repair that followed put some of its buffers far off too, on shared data
+nets (one on a path of sharpness stage 3 drove 0.2 pF of wire). With room
 opened by pushing the cells of a row apart, only registers away from the worst ones got a
 cell. Ahead of the tree's repair there was room, but the repair and routing then moved
 the three stages by as much as the delay gave, in either direction.
