@@ -311,10 +311,12 @@ metal-fix-trial:
 # The speed grade against release 1.3's layout: the placed design's worst
 # setup slack, the SRAM capture registers left out, and each stage's slack
 # after the far spare of the metal fix trial (signoff/grade_floor.tsv). The
-# bad input is the placed report and trial table of run signoff-08's layout,
-# which fell behind on seven stages of the trial.
+# bad inputs are the placed reports and trial tables of runs signoff-08 and
+# signoff-09, whose layouts fell behind on seven and on three stages of the
+# trial.
 GRADE_FLOOR := signoff/grade_floor.tsv
 GRADE_FLOOR_BAD := tests/cases/grade_floor
+GRADE_FLOOR_BAD_RUNS := signoff-08 signoff-09
 GRADE_PLACED_REPORT := build/flow/cac_final_mbist_141/stages_placed.txt
 
 grade-floor:
@@ -324,12 +326,15 @@ grade-floor:
 
 grade-floor-bad:
 	@mkdir -p build/checks
-	@if python3 scripts/check_grade_floor.py --floor $(GRADE_FLOOR) --placed $(GRADE_FLOOR_BAD)/stages_placed.txt \
-	    --trial $(GRADE_FLOOR_BAD)/metal_fix_table.txt > build/checks/grade_floor_bad.log; then \
-	    echo "grade-floor-bad: run signoff-08's layout passed"; exit 1; fi
-	@grep -q "FAIL: worse than release 1.3" build/checks/grade_floor_bad.log || \
-	    { cat build/checks/grade_floor_bad.log; echo "grade-floor-bad: failed without a finding"; exit 1; }
-	@echo "grade-floor-bad: fails as it must: $$(grep FAIL build/checks/grade_floor_bad.log)"
+	@for run in $(GRADE_FLOOR_BAD_RUNS); do \
+	    log=build/checks/grade_floor_bad_$$run.log; \
+	    if python3 scripts/check_grade_floor.py --floor $(GRADE_FLOOR) --placed $(GRADE_FLOOR_BAD)/$$run/stages_placed.txt \
+	        --trial $(GRADE_FLOOR_BAD)/$$run/metal_fix_table.txt > $$log; then \
+	        echo "grade-floor-bad: run $$run's layout passed"; exit 1; fi; \
+	    grep -q "FAIL: worse than release 1.3" $$log || \
+	        { cat $$log; echo "grade-floor-bad: run $$run's layout failed without a finding"; exit 1; }; \
+	    echo "grade-floor-bad: run $$run's layout fails as it must: $$(grep FAIL $$log)"; \
+	done
 
 # Views for the chip's integration, read back and checked
 # Each revision's views are read back, and each check must fail on its bad input.
