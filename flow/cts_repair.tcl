@@ -5,6 +5,29 @@
 # once, because a delay that has a reference pin is not replaced.
 
 attach_sram_clocks
+
+# Later clocks for short stages
+# A delay cell goes in front of the clock pin of each clock gate in
+# CAC_GATE_DELAYS (gate and cell in pairs), so that every register behind
+# the gate captures later. The stage that those registers end gains the
+# cell's delay and the stage that they start loses it. No revision sets it;
+# the speed grade's trials of run record eco-03 did.
+if {[info exists ::env(CAC_GATE_DELAYS)]} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach {gate cell} $::env(CAC_GATE_DELAYS) {
+        set gate_inst [[ord::get_db_block] findInst $gate]
+        if {$gate_inst eq "NULL"} {
+            error "Gate delays: no clock gate $gate"
+        }
+        set clock_pin [$gate_inst findITerm CLK]
+        lassign [$clock_pin getAvgXY] found x y
+        set name [string map {. _ [ _ ] _} $gate]_delay
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [string map {[ \\[ ] \\]} $gate]/CLK] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name $name
+        puts "Gate delays: $cell in front of $gate/CLK"
+    }
+}
 detailed_placement
 
 set ::clock_tree_built 1
@@ -30,8 +53,58 @@ report_clock_branches "tree as built" $report_dir/4_clock_branches_built.rpt
 if {[info exists ::env(CAC_REPAIR_SETUP_MARGIN)]} {
     set ::env(SETUP_SLACK_MARGIN) $::env(CAC_REPAIR_SETUP_MARGIN)
 }
+# The repair keeps working on the stages behind the delayed gates as if
+# their registers captured without the delay. Left to see the gain, it
+# spent its effort elsewhere and the three stages ended where they were.
+# Each register behind a delayed gate gets the clock's setup uncertainty
+# plus the cell's delay until the repair is done.
+set held_pins {}
+if {[info exists ::env(CAC_GATE_DELAYS)]} {
+    foreach {gate cell} $::env(CAC_GATE_DELAYS) {
+        set gate_inst [[ord::get_db_block] findInst $gate]
+        set delay_inst [[[[$gate_inst findITerm CLK] getNet] getFirstOutput] getInst]
+        set delay_pins [lmap pin {A X} {get_pins [$delay_inst getName]/$pin}]
+        set delay [expr {[get_property [lindex $delay_pins 1] arrival_max_rise] \
+            - [get_property [lindex $delay_pins 0] arrival_max_rise]}]
+        set clock_pins {}
+        set registers {}
+        set nets [list [[$gate_inst findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend clock_pins [get_pins [$inst getName]/CLK]
+                    lappend registers [$inst getName]
+                } else {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend nets [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        # clock's own setup uncertainty, from the required time of one path
+        set end [lindex [find_timing_paths -to [get_pins [lindex $registers 0]/D] -path_delay max] 0]
+        set required [get_property $end required]
+        set_clock_uncertainty -setup 0 [lindex $clock_pins 0]
+        set end [lindex [find_timing_paths -to [get_pins [lindex $registers 0]/D] -path_delay max] 0]
+        set uncertainty [expr {[get_property $end required] - $required}]
+        set_clock_uncertainty -setup [expr {$uncertainty + $delay}] $clock_pins
+        lappend held_pins {*}$clock_pins
+        puts [format "Gate delays: %s adds %.3f ns at %d registers behind %s, repaired with %.3f ns of uncertainty" \
+            $cell $delay [llength $clock_pins] $gate [expr {$uncertainty + $delay}]]
+    }
+}
 repair_timing_helper
 detailed_placement
+if {[llength $held_pins]} {
+    unset_clock_uncertainty -setup $held_pins
+}
 
 # Clock leaves
 # In the speed grade the repair makes room in full rows by moving registers,
