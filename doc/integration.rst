@@ -836,6 +836,7 @@ with the farthest spare. There it must use a spare near the path's source or sho
 the path as it changes it, and it must be timed before it is taken. Window stage 2,
 sharpness stage 8 and the SRAM capture keep less than the 0.7 ns that a far spare can
 cost, so a fix there must be timed too. The cost depends on the path and the spare: over
-the trial layouts of run record eco-02 it ranged from 0.71 to 1.20 ns on sharpness stage
-3 and from 0.27 to 0.72 ns on vote stage 9. A fix on the SRAM read path also
+the trial layouts of run records eco-02 and eco-03 it ranged from 0.66 to 1.37 ns on
+sharpness stage 3, from 0.26 to 0.72 ns on vote stage 9 and from 0.19 to 0.54 ns on the
+SRAM capture. A fix on the SRAM read path also
 eats into the SRAM lead's margin.

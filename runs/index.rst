@@ -378,3 +378,15 @@ five revisions, which the sign-off command's record check compares every later r
      -
      -
      - :doc:`eco-02-capture-delay`
+   * - eco-03
+     - on 06d31df, step of caf013c
+     - the grade's short stages given later clocks by a delay cell at their clock gates
+       ahead of the tree's repair; six trials through the ECO and the metal fix trial,
+       none taken
+     - +0.306 (best trial)
+     - 0.00
+     - +0.052
+     -
+     -
+     -
+     - :doc:`eco-03-gate-delays`
