@@ -76,6 +76,14 @@ Figures are sign-off's timer, slow corner, slack before and after the far spare 
      -
      -
      - 11
+   * - sd2, sd1, sd3, the same
+     - stopped
+     -
+     -
+     -
+     -
+     -
+     -
    * - sd2, sd1, sd2, the same
      - +0.277, +0.045
      - +0.457, -0.275
@@ -99,9 +107,9 @@ paths 0.16 to 0.64 ns longer. The repair works on the worst ends first and stops
 can lift them no further, so the stages that the delay had lifted got less of its work.
 From the third trial on, the registers behind each delayed gate carried the clock's
 setup uncertainty plus the cell's delay during the repair, and the repair then treated
-them as before. After the tree of the third trial the three stages stood at +0.522, +0.639 and +0.846 ns,
-and after routing sharpness stage 7 and vote stage 9 met their floors in both trials
-that routed.
+them as before. After the tree of the third trial the three stages stood at +0.522,
++0.639 and +0.846 ns, and after routing sharpness stage 7 and vote stage 9 met their
+floors in the third and the sixth trial.
 
 Sharpness stage 3 did not. Its gain after the tree (+0.18 ns) shrank to +0.09 ns
 routed, and the far spare's cost rose with the spare that the trial found: 0.944 ns for
@@ -109,8 +117,11 @@ a spare 87 um away and 0.732 ns at 110 um, against 0.711 ns at 70 um in run sign
 The stages whose cost changed most between trials were not touched by the delays at all:
 the SRAM capture lost 0.187 ns to the spare in run signoff-09 and 0.369 and 0.540 ns in
 these trials, and window stage 2 0.284 and 0.962 ns. A larger repair margin on stage 3
-(``dlygate4sd2`` with its delay added to the uncertainty) made the repair fill the pixel
-band: detailed routing of the fifth trial ended with setup at -1.645 ns.
+(``dlygate4sd2`` with its delay added to the uncertainty, and ``dlygate4sd3`` at the vote
+gate) made the repair fill the pixel band. The tree's repair of the fifth trial ended at
+-4.83 ns, its global route left 2,321 tracks over on 1,958 edges, and we stopped its
+detailed routing after 29 minutes with 698 violations left. The fourth trial routed,
+slowly, and ended with setup at -1.645 ns.
 
 So later gate clocks move 0.2 to 0.6 ns between neighbouring stages without cells in the
 band's rows, but the far spare's cost on the band's stages changes by as much from one
