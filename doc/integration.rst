@@ -837,6 +837,6 @@ the path as it changes it, and it must be timed before it is taken. Window stage
 sharpness stage 8 and the SRAM capture keep less than the 0.7 ns that a far spare can
 cost, so a fix there must be timed too. The cost depends on the path and the spare: over
 the trial layouts of run records eco-02 and eco-03 it ranged from 0.66 to 1.37 ns on
-sharpness stage 3, from 0.26 to 0.72 ns on vote stage 9 and from 0.19 to 0.54 ns on the
-SRAM capture. A fix on the SRAM read path also
+sharpness stage 3 and from 0.26 to 0.72 ns on vote stage 9, and over those of eco-03
+from 0.19 to 0.54 ns on the SRAM capture. A fix on the SRAM read path also
 eats into the SRAM lead's margin.

@@ -1,7 +1,7 @@
 # Clock branches and the pixel reset tree, late arrivals at the slow corner
 
 # Clock sinks of a port
-# Buffers and inverters carry the clock on, and a clock gate starts a branch
+# Buffers, inverters and delay cells carry the clock on, and a clock gate starts a branch
 # named after its instance. Register clock pins reached through buffers alone
 # form the ungated tree, or the SRAM branch where the register is a macro.
 # Each sink comes with its branch and its buffer levels from the port; a load
@@ -23,7 +23,7 @@ proc clock_sinks {port} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
                 set next [list $branch [expr {$levels + 1}]]
             } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
                 set next [list [string map {\\ ""} [$inst getName]] $levels]
@@ -97,7 +97,7 @@ proc report_clock_branches {title file} {
                 [lsearch -all -inline -exact -index 1 -not $sinks SRAMs]]
         }
     }
-    lappend lines "" "levels: buffers and inverters from the port, a clock gate not counted;" \
+    lappend lines "" "levels: buffers, inverters and delay cells from the port, a clock gate not counted;" \
         "min and max: insertion delay to the sinks; skew: max less min"
     set channel [open $file w]
     puts $channel [join $lines \n]
@@ -135,7 +135,7 @@ proc report_reset_tree {net_name title file} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin_name [[$iterm getMTerm] getName]
-            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
                 incr buffers
             } elseif {[regexp {^sg13g2_mux2_} $master] && $pin_name in {A0 A1}} {
                 incr multiplexers

@@ -60,40 +60,29 @@ if {[info exists ::env(CAC_REPAIR_SETUP_MARGIN)]} {
 # plus the cell's delay until the repair is done.
 set held_pins {}
 if {[info exists ::env(CAC_GATE_DELAYS)]} {
+    set sinks {}
+    foreach clock [all_clocks] {
+        lappend sinks {*}[lindex [clock_sinks [get_full_name [lindex [get_property $clock sources] 0]]] 0]
+    }
+
+    # clock's own setup uncertainty, from the required time of one path
+    # into a register behind the first gate
+    set clock_pin [lindex [lsearch -inline -exact -index 1 $sinks [lindex $::env(CAC_GATE_DELAYS) 0]] 0]
+    set register [string range [get_full_name $clock_pin] 0 end-[string length /CLK]]
+    set data_pin [get_pins [string map {[ \\[ ] \\]} $register]/D]
+    set required [get_property [lindex [find_timing_paths -to $data_pin -path_delay max] 0] required]
+    set_clock_uncertainty -setup 0 $clock_pin
+    set uncertainty [expr {[get_property [lindex [find_timing_paths -to $data_pin -path_delay max] 0] required] \
+        - $required}]
+    unset_clock_uncertainty -setup $clock_pin
+
     foreach {gate cell} $::env(CAC_GATE_DELAYS) {
         set gate_inst [[ord::get_db_block] findInst $gate]
         set delay_inst [[[[$gate_inst findITerm CLK] getNet] getFirstOutput] getInst]
         set delay_pins [lmap pin {A X} {get_pins [$delay_inst getName]/$pin}]
         set delay [expr {[get_property [lindex $delay_pins 1] arrival_max_rise] \
             - [get_property [lindex $delay_pins 0] arrival_max_rise]}]
-        set clock_pins {}
-        set registers {}
-        set nets [list [[$gate_inst findITerm GCLK] getNet]]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend clock_pins [get_pins [$inst getName]/CLK]
-                    lappend registers [$inst getName]
-                } else {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                            lappend nets [$out getNet]
-                        }
-                    }
-                }
-            }
-        }
-        # clock's own setup uncertainty, from the required time of one path
-        set end [lindex [find_timing_paths -to [get_pins [lindex $registers 0]/D] -path_delay max] 0]
-        set required [get_property $end required]
-        set_clock_uncertainty -setup 0 [lindex $clock_pins 0]
-        set end [lindex [find_timing_paths -to [get_pins [lindex $registers 0]/D] -path_delay max] 0]
-        set uncertainty [expr {[get_property $end required] - $required}]
+        set clock_pins [lmap sink [lsearch -all -inline -exact -index 1 $sinks $gate] {lindex $sink 0}]
         set_clock_uncertainty -setup [expr {$uncertainty + $delay}] $clock_pins
         lappend held_pins {*}$clock_pins
         puts [format "Gate delays: %s adds %.3f ns at %d registers behind %s, repaired with %.3f ns of uncertainty" \

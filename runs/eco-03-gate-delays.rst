@@ -128,6 +128,8 @@ band's rows, but the far spare's cost on the band's stages changes by as much fr
 layout to the next, and no trial had every stage over its floor.
 
 Not run on these trials: the rest of sign-off, equivalence and the hand-off checks. The
-clock branch report (``flow/clock_report.tcl``) stops at the delay cells, so it left the
-three delayed branches out of its table in these trials. A rerun of the grade's layout
+clock branch report (``flow/clock_report.tcl``) stopped at the delay cells, so it left
+the three delayed branches out of its table in these trials. It follows delay cells from
+the commit after b56c8b1 on, and the sixth trial laid out again with it gave the same
+routed DEF, with the three branches in its table. A rerun of the grade's layout
 with the step unset gave run signoff-09's routed DEF byte for byte.

@@ -383,9 +383,9 @@ five revisions, which the sign-off command's record check compares every later r
      - the grade's short stages given later clocks by a delay cell at their clock gates
        ahead of the tree's repair; six trials through the ECO and the metal fix trial,
        none taken
-     - +0.306 (best trial)
-     - 0.00
-     - +0.052
+     - +0.307 (best trial)
+     -
+     - +0.006 to +0.052
      -
      -
      -
